@@ -1,0 +1,163 @@
+Virden-HSR integration notes
+============================
+
+Virden-HSR sits between the rasterizer and shading dispatch of one shader
+cluster, and the GPU has four of them. Spans arrive on the north edge from the
+rasterizer, resolved tiles leave on the south edge for dispatch, the
+configuration port on the west edge connects to the cluster's AXI4-Lite bus, and
+the scan pins are on the east edge. The ports and the register map are given in
+the Virden-HSR interface, and the function and budgets in the Virden-HSR
+specification. These notes list what the chip has to provide around the block.
+
+Clocks
+------
+
+The block has two clock pins. ``clk`` runs at 943 ps. ``aclk`` runs at
+1886 ps and must be ``clk`` divided by two outside the block, with its rising
+edges coinciding with every second rising edge of ``clk`` at the pins. Either
+of the two ``clk`` edges may be the one that the divider follows.
+
+The block's own constraints time the two clocks together as one synchronous
+pair, and the paths between the AXI4-Lite slave and the core are ordinary
+paths of one ``clk`` period with no synchronizer. The two trees inside the
+block are balanced against each other. The chip must therefore balance its own
+trees up to the two pins as well, and must not declare the clocks asynchronous
+or cut the paths between them. Any offset between the arrival at ``clk`` and
+at ``aclk`` adds directly to the setup or hold of those paths, which carry only
+the block's 28 ps of setup and 8 ps of hold uncertainty. An expected offset has
+to be agreed and added to the block's constraints as uncertainty.
+
+In scan shift both clocks run at 10 ns, and no chain crosses from one clock to
+the other.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Both
+are active low and asynchronous at the pin, and each has its synchronizer
+inside the block, so the chip may assert and release them at any time. Each
+must be held low for at least the minimum length given in the interface
+(Clocks and resets), counted in cycles of its own clock, with the clock
+running. The specification (Resets) shows how the lengths were derived and
+what margin they carry. In ``test_mode`` the synchronizers are bypassed and the
+reset pins act through scan.
+
+From the moment a reset pin falls, every handshake output of its domain is low,
+and it stays low until the logic behind it has left reset.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+The two resets may be used separately.
+
+``rst_n`` alone drops every tile in flight and clears the counters and the
+``clk`` side of ``STATUS``. ``CTRL`` and ``CLEAR_DEPTH`` keep their values, and
+the configuration port keeps working throughout. ``STATUS.core_reset`` is set
+while the core is in reset and stays set until software clears it.
+
+``aresetn`` alone returns ``CTRL`` and ``CLEAR_DEPTH`` to their reset values and
+ends any AXI4-Lite transfer in progress. The AXI4-Lite master must be reset with
+it, as the protocol expects. Tiles already started complete with the clear
+depth that they sampled, and because ``enable`` is 0 again, the block accepts
+no new tile until software sets it.
+
+Neighbours after ``rst_n``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The span stream marks only the last beat of a tile, so after ``rst_n`` the
+block takes the next beat it accepts as the first beat of a new tile. The
+rasterizer must therefore restart at the first beat of a tile, and dispatch
+must discard any tile of which it has not yet seen ``res_last``. To make sure of
+both, ``rst_n`` must also reset the rasterizer's output stage and dispatch's
+input stage, so that a tile cut short by the reset is dropped on all three
+sides. Software can tell from ``STATUS.core_reset`` that the core was reset,
+and must then have any tile that had not fully left sent again.
+
+Start-up
+~~~~~~~~
+
+After both resets have been released, software reads ``ID``, writes
+``CLEAR_DEPTH`` if the default of 0xFFFFFF is not wanted, and then sets
+``CTRL.enable``. The block accepts spans only from then on. The rasterizer may
+hold ``spn_valid`` high before that, and the beat waits.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - north
+     - ``spn_*``, ``clk`` and ``rst_n``, within the spine's width
+   * - south
+     - ``res_*``, within the spine's width
+   * - west
+     - ``s_axi_*``, ``aclk`` and ``aresetn``, at the central channel
+   * - east
+     - ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode``, at the central
+       channel
+
+Signal pins on the north and south edges are on vertical layers and those on
+the west and east edges on horizontal layers, all at or below M7. Their exact
+positions are in the block's LEF. Every port is registered next to its pin.
+The chip's side of each interface must stay within the input and output delays
+that the specification (Timing budgets) assumes, counted from the mean clock
+arrival.
+
+Layers and power
+----------------
+
+The block routes signals on M1 to M7, and its LEF is planned to block those
+layers over the whole outline, so the chip routes around it. M8 and M9 carry only the
+block's power mesh, and its supply pins ``VDD`` and ``VSS`` are on M9.
+
+The block's static drop analysis takes its supply from M9 at a regular bump
+pitch, and uses 2% of each rail at the top and 1% inside each lane, 3% in all.
+Any drop in the chip's grid above the block's M9 pins is outside that budget
+and is the chip's. The memories' power used in the analysis is given in the
+specification (Layers and power).
+
+Hand-off views
+--------------
+
+The Makefile builds every view from the routed and leakage-recovered database
+of each level, and each build is recorded in runs/. The lane's views are used
+to build the top, and the top's views are what the chip integrates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``hsr_lane``
+     - ``hsr``
+   * - GDS
+     - the lane's layout
+     - the whole block, merged with the lanes and the memory macros
+   * - LEF
+     - abstract with pins on the spine edge, M1 to M6 blocked except the free
+       bands of M6, supply pins on M6
+     - abstract with pins on all four edges, M1 to M7 blocked, supply pins on
+       M9
+   * - Liberty
+     - timing model at SS and FF, used for the top's timing
+     - timing model at SS and FF for the chip
+   * - netlist
+     - gate-level Verilog
+     - gate-level Verilog that instantiates ``hsr_lane`` and the macros
+   * - SPEF
+     - parasitics of the lane's routing
+     - parasitics of the top's routing, with the lanes as blocks
+   * - SDC
+     - the lane's constraints for ``func`` and ``shift``
+     - the block's constraints for ``func`` and ``shift``
+
+The chip also needs the kit's views of ``fakeregfile_128x64`` and
+``fakeram7_64x256``, which the project does not copy. Those macros have
+typical-corner timing only, so every figure in the block's Liberty that passes
+through a memory is an estimate, scaled to SS and FF as the specification
+(Memories) describes.
+
+The block is not signed off until the sign-off run passes at both levels, and
+the state of that run is recorded in runs/.

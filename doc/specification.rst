@@ -1,0 +1,989 @@
+Virden-HSR specification
+========================
+
+Virden-HSR removes hidden surfaces for one shader cluster of a tile-based GPU.
+The rasterizer sends it the spans of opaque primitives, tile by tile. The block
+bins each span by its row into a span bank, eight identical resolve lanes sort
+and merge each row's spans into the nearest (depth, tag) pair at every sample,
+and the resolved tags of a tile are gathered in a visibility buffer and streamed
+to shading dispatch. It sustains one tile per 128 cycles of a 943 ps clock.
+
+The block is built in ASAP7 as two hardened levels. The lane ``hsr_lane`` is
+placed eight times (``u_lane0`` to ``u_lane7``), and the top ``hsr`` holds the
+lanes, eight span banks over ``fakeregfile_128x64``, two visibility buffers
+over ``fakeram7_64x256`` and about 16,000 cells of its own. Everything seen at
+the ports, the register map and the lane's ports are given in the Virden-HSR
+interface. This document explains how the block produces that behaviour and
+derives its sizes, budgets and margins.
+
+Figures that need a synthesis, a layout or a simulation are marked as planned
+until a run in runs/ has produced them. Every figure whose path passes through
+a memory is an estimate, because both macros come with typical-corner timing
+only.
+
+
+Function
+--------
+
+Tiles and spans
+~~~~~~~~~~~~~~~
+
+A tile is 32 rows of 32 samples. The rasterizer sends a tile as a sequence of
+beats of up to four spans, and the beat that carries ``spn_last`` closes the
+tile. A span lies on one row, which travels beside it, and covers the samples
+``first`` to ``last`` of that row. It carries the depth at ``first``
+(24 bits, unsigned), the depth step per sample (18 bits, two's complement) and
+the primitive's tag (12 bits). A span with ``first`` greater than ``last``
+covers no sample. The bit positions are in the interface (Span input).
+
+Depth arithmetic
+~~~~~~~~~~~~~~~~
+
+The depth of a span at sample ``x`` is ``depth + step * (x - first)``. It is
+summed in 26 bits, signed, and then clamped to the range 0 to 2\ :sup:`24` - 1.
+The sum can range from -4,063,232 (depth 0, step -131,072, 31 samples to the
+right) to 20,840,447 (depth 2\ :sup:`24` - 1, step -131,072, 31 samples to the
+left), which fits 26 bits with room to spare.
+
+Inside a lane the span is turned around to its depth at sample 0, which we call
+its base (``base = depth - step * first``). Each of the 32 sample slices then
+computes ``base + step * x`` for its own ``x`` and clamps the result. The base
+is kept unclamped in 26 bits signed, because clamping it would move every
+sample of a span that rises from below zero.
+
+As an example, take the span with ``first`` = 10, ``last`` = 20, ``depth`` =
+100, ``step`` = +50 and ``tag`` = 0x2A5, which is the 64-bit record
+0x2A5000C80001928A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - base
+     - 100 - 50 x 10 = -400
+   * - depth at sample 10
+     - -400 + 50 x 10 = 100
+   * - depth at sample 20
+     - -400 + 50 x 20 = 600
+   * - sample mask
+     - 0x001FFC00 (samples 10 to 20)
+   * - minimum depth
+     - 100, the depth at ``first`` because the step is not negative
+
+With ``step`` = -50 instead (record 0x2A5FFF380001928A) the base is 600. The
+depth at sample 12 is 0, and samples 13 to 20 sum to -50 down to -400 and clamp
+to 0. The minimum depth is then the clamped depth at ``last``, which is 0. Had
+the base been clamped to 0 in the first example, sample 10 would have read 500
+instead of 100.
+
+The minimum depth of a span is the clamped depth at ``first`` for a step of
+zero or more and the clamped depth at ``last`` for a negative step. Because the
+clamp never reverses an order, no covered sample of the span is nearer than its
+minimum depth.
+
+Which span wins a sample
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every sample holds a pair (depth, tag). Pairs are compared by depth first and
+by tag second, and the smaller pair wins. At the start of every row each sample
+holds (clear depth, none), where none compares above every tag. A span changes
+a sample only if its pair there is strictly smaller than the stored one.
+
+Two consequences follow. A span at exactly the clear depth still wins a sample
+that no other span has taken, because any tag is below none. A span beyond the
+clear depth never wins. The clear depth defaults to 2\ :sup:`24` - 1, so by
+default every covered sample is won by some span. If software writes
+``CLEAR_DEPTH`` = 0x000100, a span at depth 300 loses every sample to the clear
+plane, and one at depth 256 can still win.
+
+Ties between spans are settled by the tag. If span P (tag 7) and span Q (tag 3)
+both reach sample 15 at depth 350, Q wins whatever their order. Because the
+winner is the minimum over all the spans stored for the row, the order in
+which they are stored or sorted never changes a result. This is what the
+reference model computes, and everything in the lane that reorders or skips
+spans is only there to save cycles.
+
+Coverage and result format
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sample is covered if some span won it. Its 16-bit result is
+``{covered, 3'b000, tag}``, and a sample that no span won reads 0. A sample won
+by tag 0x2A5 reads 0x82A5, and one won by tag 0 reads 0x8000.
+
+Tile order and result beats
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tiles leave in the order in which they arrived, each as exactly 128 beats of
+eight samples. Beat ``b`` holds row ``b / 4`` and samples ``8 * (b mod 4)`` to
+``8 * (b mod 4) + 7``, and the last beat carries ``res_last``. For example,
+beat 37 holds samples 8 to 15 of row 9. A tile without spans (a single closing
+beat with ``spn_mask`` = 0, for instance) still leaves as 128 beats of zeros.
+
+Passes
+~~~~~~
+
+A lane sorts a row's spans into a list of ``LIST_DEPTH`` entries (10 to 16,
+planned at 16). A row of ``n`` stored spans takes ``ceil(n / LIST_DEPTH)``
+passes, and at least one. The first pass takes the row's first ``LIST_DEPTH``
+spans in bank order, the second pass the next ``LIST_DEPTH``, and so on, and
+every pass merges into the state that the previous pass left. Spans that cover
+no sample are stored and counted like any other. The ``PASSES`` counter
+therefore grows by ``max(0, ceil(n / LIST_DEPTH) - 1)`` for every row, where
+``n`` counts the spans stored for the row (not the dropped ones). At
+``LIST_DEPTH`` 16, a row of 40 spans takes passes of 16, 16 and 8 spans and
+adds 2.
+
+A pass may end early, as described under the lane's pass control below, but an
+early end never skips a later pass of the same row, so the pass count above is
+exact.
+
+
+Units
+-----
+
+The data flows north to south through the top, and out to the lanes and back::
+
+   spn_ -> input register -> beat ring -> 8 bank writers -> span banks 0..7
+                                                                  |
+                                     hand-off of a closed half    v
+                                                            lanes 0..7
+                                                                  |
+   res_ <- output queue <- readout <- visibility buffers A, B <- collector
+
+   s_axi_ -> configuration (aclk) -> CTRL, CLEAR_DEPTH to the core
+
+Span input
+~~~~~~~~~~
+
+Beats are registered at the north pins and passed on in the next cycle. A beat
+that carries no span and does not close a tile goes no further. ``spn_ready``
+is a register, set one cycle ahead from the room left in the beat ring below,
+so that a beat already in flight when ready falls still has a place. Ready is
+low during reset and, between tiles, while ``enable`` is 0, so no first beat of
+a tile is taken then. When a tile's first beat is accepted, the current
+``CLEAR_DEPTH`` is sampled and kept with the tile. Every present span of an
+accepted beat counts in ``SPANS``.
+
+Write crossbar and bank queues
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Span ``k`` of a beat goes to bank ``row mod 8``, so the spans of one primitive,
+which cover neighbouring rows, spread over all eight banks. Rather than copying
+each span into a queue of its bank, the crossbar stores every beat once, in a
+ring of a few beats, and each bank has its own read pointer into the ring. The
+ring therefore acts as eight queues, one per bank. Each bank's writer walks
+the ring in order, takes only the spans of its own bank, in the order k = 0 to
+3 within a beat, and writes one of them per cycle into its bank. An entry of
+the ring is freed when all eight writers have passed it, and ``spn_ready``
+falls when the ring has no room for two more beats.
+
+The pointers decouple the banks from each other within the depth of the ring.
+A beat whose four spans all go to bank 3 is taken at once, and bank 3 writes
+them over four cycles while the other banks go on to the next beats. A bank
+that falls behind by the whole ring holds back the input.
+
+End markers
+~~~~~~~~~~~
+
+The closing beat acts as an end-of-tile marker for all eight banks, and it
+carries the clear depth that was sampled at the tile's first beat. When a
+bank's writer reaches the closing beat and has written that beat's spans for
+its bank, it writes the marker, and the bank's half is closed. At that moment
+the bank has written every span of the tile, so no span is lost and none slips
+into the next tile. The half's block table, row counts and clear depth are then
+frozen for the hand-off, and the bank's writes move on to its other half.
+
+Block allocation and dropped spans
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank holds two tile halves of 64 slots. Tiles alternate between the halves,
+starting with half A after ``rst_n``. The four rows that a lane owns (rows
+``k``, ``k + 8``, ``k + 16`` and ``k + 24`` of lane ``k``, called its local rows
+0 to 3) share the 64 slots of a half in 16 blocks of four. For each half the
+crossbar keeps a table of which local row owns each block, and each row's span
+count.
+
+When a bank's writer issues a span, the span is written to the next slot of
+its row. The ``n``-th span of a row (counting from 0) goes to slot ``n mod 4`` of
+the row's ``(n / 4)``-th block. When the row's last block is full, or it has
+none yet, the row takes the next unused block, in the order 0, 1, 2 and so on.
+A span whose row has no free slot while all 16 blocks are taken is dropped. It
+counts in ``DROPPED`` and sets ``STATUS.overflow``. A span can therefore be
+dropped while up to three slots are still free in each of the other rows'
+blocks.
+
+This lets one row hold up to 64 spans when the other rows of its lane are
+short. A row of 17 spans, for example, takes five blocks and loses nothing.
+Each bank allocates in stream order.
+Once a row has lost a span, every later span of that row in the same tile is
+lost too, while a row with room left in its last block can still store more.
+
+Span banks
+~~~~~~~~~~
+
+Each bank is a 128 x 64 register file with one read port and one write port,
+behind the wrapper ``hsr_span_bank``. The address is ``{half, block, slot}``.
+The crossbar writes a half only after the lane has issued its last read of that
+half (``half_read_done``), and the lane reads a half only after it has been
+closed and handed over. A read and a write of one address can therefore never
+meet. A read of one half and a write of the other in the same cycle are normal,
+and they do not interact.
+
+A half is free again as soon as its own lane has read it. The banks therefore
+refill independently, and a bank whose lane is slow holds back the other banks
+only once its writer has fallen a whole ring behind.
+
+Hand-off
+~~~~~~~~
+
+A closed half is offered to its lane on the ``tile_`` handshake with its half
+bit, clear depth, block table and row counts. The lane takes it as soon as its
+reader is free, even while its earlier rows are still sweeping or waiting for
+the collector. Lanes take tiles in arrival order and so alternate between
+halves A and B. A tile with no span for a lane still passes through hand-off,
+gives a ``half_read_done`` and produces eight words.
+
+The lane
+~~~~~~~~
+
+A lane resolves the four local rows of a tile in turn, and each row in one or
+more passes. Its units form one pipeline, from the bank read to the result
+port.
+
+Reader
+   For each row and pass the reader walks the row's blocks through the block
+   table and issues one bank read per cycle. Read data arrives in the next
+   cycle. After the last read of the tile's last pass it pulses
+   ``half_read_done`` with the half.
+
+Pre-stage
+   Each span read is registered and turned into its sample mask, its base and
+   its minimum depth. The key used for sorting is (minimum depth, tag).
+
+Insertion sorter
+   The sorter inserts one span per cycle into a list of ``LIST_DEPTH``
+   entries, kept in key order. Every entry compares its key with the new one
+   in parallel, and the entries behind the insertion point shift down by one.
+   This compare and shift is a single-cycle loop. There are two lists, so one
+   can be filled for the next pass while the other is swept.
+
+Sweep
+   The sweep sends the list front to back, one span per cycle, into a
+   broadcast register that is replicated to keep the fanout low. Only the base
+   (26 bits), step (18), tag (12), mask (32) and the row and pass number are
+   broadcast. The depth buses are formed inside the slices and never leave
+   them.
+
+Sample slices
+   The 32 slices lie in sample order. Slice ``x`` first adds ``step * x`` to
+   the base and clamps the sum to 24 bits, and registers it with the tag and
+   its mask bit. In the next cycle it compares (registered depth, tag) with its
+   stored pair and, if the span's pair is strictly smaller and the mask bit is
+   set, writes it. The compare, select and write form the merge loop, which is
+   a single cycle and holds nothing else. The depth stage in front of it keeps
+   the adder out of the loop.
+
+Pass and row control
+   A pass ends when its last span has been merged, or early. Each slice also
+   tests whether its stored pair is at or below the key of the span that
+   follows in the list, and the 32 results are ANDed over a short pipeline.
+   Within a pass the stored pairs only decrease, so a test made on state a few
+   cycles old is safe. If it was true then, it is true now, and every later
+   span of the pass has a key at least as large and can win nothing. At the
+   start of a row the slices return to (clear depth, none), and at the start
+   of a pass the spans can be nearer again. So each test result carries its
+   row and pass number, and only a result of the current pass can end it. An
+   early end closes only the current pass, and the row's later passes always
+   run.
+
+Result register
+   When a row's last pass has ended, its 32 pairs are copied into a one-row
+   result register as ``{covered, tag}``, and the slices are free for the next
+   row. The register leaves as two words of 16 samples (word 0 holds samples 0
+   to 15) with the tile's half bit and ``{local row, word}``. The next row
+   sweeps while the collector takes the words. If the words have not left by
+   the time the next row ends, that row waits in the slices.
+
+The lane also pulses ``extra_pass`` once for every pass after the first of a
+row, and drives ``idle`` when it holds no tile and no word is waiting.
+
+Collector
+~~~~~~~~~
+
+A round-robin arbiter takes one lane word per cycle. It writes the word into
+the visibility buffer that the word's half bit names, at address
+``(k + 8 * local row) * 2 + word`` for lane ``k``. On the way each sample is
+widened from ``{covered, tag}`` to ``{covered, 3'b000, tag}``, and the whole
+sample is forced to 0 when covered is 0, so the lane's tag bits of an
+uncovered sample never reach the output.
+
+Because lanes run ahead of each other, the collector accepts words for half
+``h`` only while buffer ``h`` is collecting the tile that those words belong
+to, and at most eight words from each lane per fill. A lane that has already
+sent its eight words for the tile in buffer A and has gone on to the next tile
+of half A is held (``word_ready`` low) until buffer A has been read out and
+starts collecting that tile. Words of different lanes go to different
+addresses, so the order in which the arbiter takes them does not change the
+buffer's content.
+
+Visibility buffers
+~~~~~~~~~~~~~~~~~~
+
+Each buffer is a single-port 64 x 256 memory behind the wrapper
+``hsr_vis_buffer``, and holds one tile of results. Half A always resolves into
+buffer A and half B into buffer B. A buffer is either collecting, full or being
+read out, and is never written and read in the same phase. It counts its own
+64 words, and when the count is complete it is full. After ``rst_n`` both
+buffers collect, A for the first tile and B for the second.
+
+Readout and output queue
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Full buffers are read out in tile order, alternating A and B. The readout
+reads the 64 words in address order, and word ``a`` gives beats ``2a`` and
+``2a + 1`` (samples 0 to 7 of the word, then 8 to 15). A read is issued only
+when the output queue has room for its two beats and for those of every read
+still in flight. The queue feeds the ``res_`` register at the south edge, keeps
+the beats flowing across the change from one buffer to the other and absorbs
+``res_ready``. When the last beat of a tile leaves, ``TILES`` counts it, the
+tile leaves ``in_flight``, and the buffer starts collecting the next tile of its
+half.
+
+Configuration
+~~~~~~~~~~~~~
+
+An AXI4-Lite slave on ``aclk`` holds ``ID``, ``CTRL``, ``CLEAR_DEPTH`` and
+``STATUS.core_reset``. The counters, ``in_flight``, ``idle`` and ``overflow``
+live on ``clk``, beside the events that they count, so a one-cycle event is
+never missed. Because ``aclk`` is ``clk`` divided by two with aligned edges,
+every path between the two sides is an ordinary synchronous path of one
+``clk`` period, and no synchronizer is needed. The core reads ``enable``
+between tiles and samples ``CLEAR_DEPTH`` at a tile's first beat. The
+registers and the rules for requests that meet are in the interface
+(Registers).
+
+Resets
+~~~~~~
+
+Each domain has a reset synchronizer behind a wrapper. It is made of two of
+the kit's asynchronous-reset flip-flops, which assert at once when the pin
+falls and release on the second clock edge after it rises. These two cells are
+not on a scan chain. The synchronizer's output does only one thing directly.
+It forces the domain's handshake outputs low from the moment the pin falls.
+
+All other registers and every clock-gate enable are reset from a logic reset,
+which is the synchronizer's output passed through two further flip-flops of the
+same clock. The logic reset therefore asserts and releases on clock edges and
+is timed like any other path. The core's logic reset is registered once more
+on its way to each lane. The handshake outputs stay forced low until the
+logic reset has released as well, so no port takes a transfer while the logic
+behind it is still in reset. In ``test_mode`` both synchronizers are bypassed,
+so the scan controls the resets.
+
+The minimum lengths and what each reset alone does are under Resets below.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are the kit's integrated clock gates behind the wrapper
+``hsr_clock_gate``, with ``scan_en`` on their test enable. They sit on groups
+of registers that share an enable: the list entries, the pipeline stages, the
+configuration registers, the counters and an idle lane's registers. Every
+gate's enable is ORed with its domain's logic reset, so gated registers are
+clocked during reset and do take their reset values.
+
+The slices' stored pairs are the exception. Their write enable is the merge
+loop's own compare result, which arrives too late for a gate's latch, so they
+use a gate that is open for the whole row and a multiplexer that holds the old
+pair.
+
+Scan
+~~~~
+
+The design has full scan, with 37 chains. Each lane has four, and the top has
+four on ``clk`` and one on ``aclk``, so no chain crosses a clock. Every chain
+has its own ``scan_in`` and ``scan_out`` pin, numbered as in the interface
+(Scan and test). Only the four synchronizer flip-flops are left off the
+chains. The chains within a level are balanced, and their lengths are planned
+from the first synthesis.
+
+
+Pipeline and throughput
+-----------------------
+
+The output takes exactly 128 beats per tile, one per cycle. The target of one
+tile per 128 cycles is therefore met only if the output never idles, and every
+other unit must keep up with it on average.
+
+Pass cost
+~~~~~~~~~
+
+The sweep of a pass of ``n`` spans takes ``n`` cycles. The reading and sorting
+of the next pass overlap it. Between two passes the lane spends a fixed
+overhead: the fill of the pipeline from the list to the slice registers, the
+last span's compare and write, the latency of the early-end test, the copy
+into the result register and the transfer of the two words. This overhead must
+stay at 11 cycles or less, so a pass of ``n`` spans costs at most ``n + 11``
+cycles. A pass whose list takes longer to fill than the pass before it takes to
+sweep (a row of 30 spans after a row of 2, say) waits for the difference.
+
+At ``LIST_DEPTH`` 16, a lane whose four rows each hold 16 spans needs
+4 x (16 + 11) = 108 cycles for a tile. This leaves 20 of the 128 cycles for
+waits at the collector, where up to eight lanes may offer a word in the same
+cycle. An average workload of eight spans per row needs only
+4 x (8 + 11) = 76 cycles. Each extra pass costs the overhead again. At
+``LIST_DEPTH`` 10, four rows of 16 spans take two passes each and need
+4 x (16 + 2 x 11) = 152 cycles, which is why ``LIST_DEPTH`` is chosen with the
+workload figure measured at that depth.
+
+Why the output never idles
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the steady state the four stages each hold a different tile, as the
+following sequence of 128-cycle periods shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - period
+     - input
+     - lanes
+     - buffer A
+     - buffer B
+   * - p
+     - tile t + 2 into half A
+     - resolve tile t + 1 from half B
+     - reads out tile t
+     - collects tile t + 1
+   * - p + 1
+     - tile t + 3 into half B
+     - resolve tile t + 2 from half A
+     - collects tile t + 2
+     - reads out tile t + 1
+
+Four conditions keep this going.
+
+- The input needs 256 spans per tile at eight spans per row, which is two spans
+  per cycle on average, and it can take four. A bank's half is free as soon as
+  its own lane has read it, so the input of tile t + 2 never waits for the
+  slowest lane to finish tile t.
+- Each lane resolves a tile within 128 cycles less its collector waits, as
+  above. Lanes take a closed half as soon as they are free, so a lane can have
+  one row in its result register and the next one swept before its buffer
+  starts collecting.
+- The collector writes 64 words per tile at one word per cycle, which fits the
+  128 cycles that the other buffer spends in readout.
+- The output queue covers the read latency at the change from one buffer to
+  the other, so the first beat of the next tile follows the last beat of the
+  current one in the next cycle.
+
+The two bank halves and the two buffers are the least that allows this.
+With a single half, the input of the next tile would wait for the slowest lane.
+With a single buffer, collection would wait for the readout.
+
+Workload figure
+~~~~~~~~~~~~~~~
+
+The testbench's workload run measures the throughput. It sends at least 16
+tiles of random rows that average eight spans, at two spans per cycle on
+average, including tiles in which one lane gets four rows of 16 spans, and holds
+``res_ready`` high. It prints ``FIGURE tile_cycles N``, where ``N`` is the
+number of cycles from the last result beat of the first tile to the last result
+beat of the last tile, divided by the number of tiles after the first. The
+specification's limit is ``N`` of 128 or less. The figure is planned, and it is
+measured at the ``LIST_DEPTH`` that is finally chosen.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - count
+     - macro
+     - organization
+     - ports
+     - size (um)
+   * - span bank
+     - 8
+     - ``fakeregfile_128x64``
+     - 128 words of 64 bits
+     - one read, one write
+     - 8.36 x 33.60
+   * - visibility buffer
+     - 2
+     - ``fakeram7_64x256``
+     - 64 words of 256 bits
+     - one, read or write
+     - 33.25 x 46.80
+
+Every macro sits behind its wrapper, which is the only module that names it.
+Both macros have all their signal pins on one long edge, on M4. Neither ships a
+usable simulation model, so the project has its own, which registers the read
+inside the macro and holds the read data until the next read, as the interface
+(Memories) states.
+
+Timing of typical-only views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros' Liberty views have a single typical corner, with 218 ps from clock to
+read data, and 50 ps of setup and of hold on every input. The kit's own cells
+are about 1.45 times slower at SS than at TT and about 0.7 times as slow at FF.
+The constraints therefore scale the memories' arcs by these factors, and add a
+10% derate on top, against 5% for the cells. This gives the following
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - TT view
+     - SS, late (x 1.45 x 1.10)
+     - FF, early (x 0.70 x 0.90)
+   * - clock to read data
+     - 218 ps
+     - 348 ps
+     - 137 ps
+   * - input setup
+     - 50 ps
+     - 80 ps
+     - 
+   * - input hold
+     - 50 ps
+     - 
+     - 38 ps (x 0.70 x 1.10, late)
+
+A memory's outputs go straight into registers, which leaves an estimated
+943 - 28 - 348 = 567 ps at SS for the wire and the register's setup. A path into
+a memory has an estimated 943 - 28 - 80 = 835 ps for the launching register,
+its logic and the wire. The memory path slack report gives the real slack at
+both corners (planned).
+
+Why the ports never collide
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A span bank's read and write never address the same word in the same cycle, as
+explained under Span banks. The two visibility buffers are single-port, and
+each is written only while collecting and read only during its readout, so the
+collector and the readout never need the same buffer in the same cycle.
+
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in ``func``
+     - period in ``shift``
+     - drives
+   * - ``clk``
+     - 943 ps
+     - 10 ns
+     - input, crossbar, banks, lanes, collector, buffers, output, counters
+   * - ``aclk``
+     - 1886 ps
+     - 10 ns
+     - AXI4-Lite slave and the configuration registers
+
+``aclk`` is ``clk`` divided by two outside the block. Its rising edges coincide
+with every second rising edge of ``clk``, and the two clock trees inside the
+block are balanced against each other. The constraints define both clocks on
+their ports and time them together. A path from ``clk`` to ``aclk`` is captured
+at the next ``aclk`` edge, which may be a single ``clk`` period away, so every
+crossing is timed at 943 ps for setup and at the same edge for hold. Which of
+the two ``clk`` edges the divider picks does not matter to the block.
+
+The block has two modes. In ``func`` the clocks run at their periods above and
+``scan_en`` and ``test_mode`` are 0. In ``shift`` both clocks run at 10 ns,
+``scan_en`` is 1 and ``test_mode`` is 1. The 37 chains are shifted in parallel
+(four per lane, four on ``clk`` and one on ``aclk`` at the top).
+
+
+Resets
+------
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A reset must last until its assertion has reached every register of its
+domain. We count each stage of the reset path at its full depth, in edges of
+the domain's own clock, so that the count holds for the assertion and for the
+release alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``rst_n`` (``clk`` edges)
+     - ``aresetn`` (``aclk`` edges)
+   * - synchronizer, two flip-flops
+     - 2
+     - 2
+   * - logic reset, two further flip-flops
+     - 2
+     - 2
+   * - registered copy on the way to each lane
+     - 1
+     - 
+   * - longest state: a gated register, one edge for the reset to open its
+       gate and one for the register to take its value
+     - 2
+     - 2
+   * - total
+     - 7
+     - 6
+   * - required length (interface)
+     - 16
+     - 16
+   * - margin
+     - 9
+     - 10
+
+Every other register with a reset takes its value on the first edge at which
+the logic reset reaches it, and data registers without a reset (list entries,
+slice depths, memory contents) are qualified by control registers that do have
+one. No state needs more than the gate and the register above.
+
+The required lengths also cover the other clock. ``STATUS.core_reset`` lives
+on ``aclk`` and must see the ``clk`` domain in reset. Sixteen cycles of ``clk``
+are eight ``aclk`` edges, and one is enough. The ``clk`` side reads ``CTRL`` and
+``CLEAR_DEPTH`` over ordinary synchronous paths, so ``aresetn`` needs nothing
+more there. The handshakes of each domain are forced low by the synchronizer
+from the pin's fall, so they need no cycle of the reset at all. The 16 cycles
+of ``aresetn`` are 32 cycles of ``clk``.
+
+What a reset of one domain does
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` resets the whole ``clk`` domain: the input register, the beat ring,
+the block tables and half states, every lane, the collector, the buffers'
+states and counts, the output queue, the counters and the ``clk`` side of
+``STATUS``. Every tile in flight is dropped. The contents of the banks and
+buffers are left as they were, but no state refers to them any more. The
+``aclk`` domain keeps working, keeps ``CTRL`` and ``CLEAR_DEPTH``, and sets
+``STATUS.core_reset`` while the core is in reset. After the release, the next
+accepted beat starts a tile in half A, and both buffers are collecting. The
+rasterizer and dispatch must restart at a tile boundary, as the interface
+(Resets alone) requires.
+
+``aresetn`` resets the ``aclk`` domain: the AXI4-Lite slave with any transfer
+in progress, ``CTRL``, ``CLEAR_DEPTH`` and ``core_reset``. The core goes on.
+Tiles already started complete with the clear depth that they sampled, and
+since ``enable`` is 0 again, no new tile is accepted until software sets it.
+
+The testbench's resets run applies each reset at exactly its minimum length,
+alone and together, from a random state and in every cycle of a transfer, and
+makes an access in the first cycle after each release. The four-state reset
+simulation checks that no control output is unknown after reset.
+
+
+Floorplan
+---------
+
+The top is 1.5 times as wide as it is high. A spine of top logic and memories
+runs north to south down the middle, and the lanes sit on both sides of it in
+two rows of four. ``u_lane0``, ``u_lane1``, ``u_lane4`` and ``u_lane5`` are west
+of the spine, ``u_lane2``, ``u_lane3``, ``u_lane6`` and ``u_lane7`` east of it,
+and the eastern lanes are mirrored so that every lane's pins face the spine.
+The sketch is to scale only roughly. Each quadrant holds one pair of lanes, and
+the lane of a pair that is next to the spine is called the inner lane::
+
+                          north: spn_*, clk, rst_n
+   +-------------------+--------------------------+-------------------+
+   |                   | input buffer, crossbar   |                   |
+   |  u_lane0, u_lane1 | bank 0          bank 2   |  u_lane2, u_lane3 |
+   |                   | bank 1          bank 3   |                   |
+   +-------------------+      configuration       +-------------------+
+     west: s_axi_*         central channel           east: scan_*
+   +-------------------+                          +-------------------+
+   |                   | bank 4          bank 6   |                   |
+   |  u_lane4, u_lane5 | bank 5          bank 7   |  u_lane6, u_lane7 |
+   |                   | buffer A | col | buffer B|                   |
+   +-------------------+--------------------------+-------------------+
+                          south: res_*
+
+Which lane of each pair is the inner one is set by the floorplan script.
+
+Spine
+~~~~~
+
+Spans enter at the spine's north end and pass the input buffer and the
+crossbar. The banks stand below the crossbar in a column on each side of the
+spine, four a side in lane order, with their pins toward the lanes (the
+western column as placed, the eastern one mirrored). The two visibility
+buffers stand side by side at the south end, their pins facing a column
+between them that holds the collector and the output queue, and results leave
+at the south edge. The configuration logic sits where the central channel meets
+the spine.
+
+The spine's width is set by its south end. Two buffers of 33.25 um, a halo of
+2 um on each side of each, and a column of about 25 um for the collector, the
+output queue and hold buffers at the memories' pins come to about 100 um. Its
+height is set by its stack: a buffer of 46.8 um and four banks of 33.6 um, each
+with its halos, take about 201 um, and the input and crossbar at the north end
+take most of the rest. The halos are planned values.
+
+Lanes and die
+~~~~~~~~~~~~~
+
+The lane size follows from an estimated 3,800 um\ :sup:`2` of lane cells at the
+starting utilization of 54%, which is 7,040 um\ :sup:`2`. The die is two rows
+of lanes with a 10 um channel between them, and a core margin of 4.5 um at each
+edge, so its height is ``2h + 19``. Across it are four lanes, four channels of
+10 um and the 100 um spine, with 4 um margins, so its width is ``4w + 148``.
+Setting the width to 1.5 times the height and ``w * h`` to 7,040 gives a lane
+of about 59 x 119 um and a die of about 385 x 257 um. The spine's stack of
+about 201 um of macros plus the crossbar fits the 248 um between the margins.
+
+These sizes rest on the estimate of the lane's cell area. They are derived
+again from the first synthesis, which is recorded in runs/, and the outline
+is fixed at RTL freeze.
+
+Channels and feeders
+~~~~~~~~~~~~~~~~~~~~
+
+Channels between lanes are plain and at most 10 um wide. The lanes next to the
+spine connect to it directly across one channel. An outer lane's wires cross
+the inner lane on M6, in the third of its M6 tracks that every lane keeps free.
+A lane has 389 pins, so an outer lane needs about 388 feeders (all but
+``clk``). Over a lane 119 um high, M6 at its 0.064 um pitch has about 1,860
+tracks, of which a third, about 620, are free, so the feeders take about 63%
+of them. The free tracks are bands of routing blockage in the lane, and the
+lane's pins are placed in the rows of those bands. Because all lanes are the
+same cell, an outer lane's wire then runs straight over the inner lane without
+a jog.
+
+The 10 um channel between the two rows carries the AXI4-Lite wires from the
+west edge and the scan wires from the east edge into the spine.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - signal pins
+     - count
+     - placed
+   * - north
+     - ``spn_*``
+     - 283
+     - within the spine's width, with ``clk`` and ``rst_n``
+   * - south
+     - ``res_*``
+     - 131
+     - within the spine's width
+   * - west
+     - ``s_axi_*``
+     - 112
+     - at the central channel, with ``aclk`` and ``aresetn``
+   * - east
+     - ``scan_in``, ``scan_out``
+     - 74
+     - at the central channel, with ``scan_en`` and ``test_mode``
+
+The north and south pins use the vertical layers. At one pin on every sixth
+M5 track (0.288 um), the 285 north pins take about 82 um of the spine's 100 um.
+The west and east pins use the horizontal layers. On every second track of M4
+and of M6, a 10 um channel offers about 180 places, enough for the 114 west
+pins and the 76 east pins.
+
+The lane has all its pins on its spine edge, with its sorter and control next
+to them and the 32 slices beyond them in sample order. Each slice keeps its
+adder, comparator and registers together, so no depth bus leaves its slice.
+
+The top floorplan check covers halos, keep-outs, channel widths, pin sides
+and macro orientation (planned).
+
+
+Layers and power
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal layers
+     - power grid
+     - supply pins
+   * - lane
+     - M1 to M6, a third of M6 kept free in bands
+     - M1 rails, M5 and M6 straps outside the bands
+     - M6
+   * - top
+     - M1 to M7
+     - M9 and M8 mesh, M7 straps down to the lanes' M6 pins, the memories' M4
+       pins and the spine's rails
+     - M9
+
+M8 and M9 carry only power. Bumps on M9 at a regular pitch are the sources for
+the static drop analysis.
+
+The limit of 3% static drop per rail is shared between the levels, because
+their drops add. The top may lose 2% from the bumps to the lanes' supply pins,
+and a lane 1% from its pins to its cells. For the analysis each span bank draws 1.5 mW and each
+visibility buffer 3 mW, 18 mW for the ten macros. The cells' power comes from
+the activity of the workload run (planned).
+
+
+Timing budgets
+--------------
+
+Ports of the top
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - input delay
+     - output delay
+     - left inside the block
+   * - ``spn_*``
+     - ``clk``
+     - 380 ps
+     - 380 ps (``spn_ready``)
+     - 943 - 380 - 28 = 535 ps
+   * - ``res_*``
+     - ``clk``
+     - 470 ps (``res_ready``)
+     - 470 ps
+     - 943 - 470 - 28 = 445 ps
+   * - ``s_axi_*``
+     - ``aclk``
+     - 850 ps
+     - 850 ps
+     - 1886 - 850 - 28 = 1008 ps
+   * - scan, in ``shift``
+     - both
+     - 3 ns
+     - 3 ns
+     - 10 - 3 - 0.028 = 6.97 ns
+   * - scan pins, in ``func``
+     - both
+     - 30% of the period
+     - 30% of the period
+     - 
+
+Minimum input and output delays are 0. Setup is met at SS (0.63 V, 100 C) with
+5% derates and 28 ps of uncertainty, and hold at FF with 8 ps. The port delays
+count from the mean arrival of the clock at the registers. A port register far
+from its pin would spend the budget on the wire and on its own clock skew, so
+every port is registered next to its pin.
+
+Ports of the lane
+~~~~~~~~~~~~~~~~~
+
+Every lane port is driven by a register or goes first into one, and so does the
+top's side of every lane wire. A path between a lane and the top is therefore
+one register, a wire and one register. The longest is from an outer lane of the
+north row to the collector at the spine's south end. It crosses the channel to
+the inner lane, about 60 um of that lane and the next channel, and then runs
+about 40 um into the spine and 130 um down it, some 250 um in all.
+
+With the kit's M6 resistance and capacitance (about 12 ohm and 0.18 fF per um),
+such a wire needs three or four repeaters and takes an estimated 150 ps at SS,
+and the launching register and the skew between the top's tree and the lane's
+add about 60 ps. We give the top 40% of the period, 377 ps, at every lane port
+for its register, its wire and any logic next to them. The lane's constraints
+therefore set 377 ps of input and output delay on every signal port, which
+leaves 943 - 377 - 28 = 538 ps inside the lane for the path between its pin and
+its register. The estimate leaves the top about 165 ps on its worst route. The
+top's flat timing across the hierarchy checks the split (planned).
+
+Loops
+~~~~~
+
+By a sum of the kit's cell delays at SS, the merge loop (compare, select and
+write) takes about 730 ps in RVT, and the depth stage before it about 700 ps in
+LVT. With the adder inside the loop it would have taken about 1,500 ps in RVT
+and 910 ps even in SLVT. The insertion sorter's compare and shift is the other
+single-cycle loop, and its figure comes from the first synthesis (planned).
+
+
+Vt mix and leakage
+------------------
+
+At every level no more than 35% of the cells may be SLVT and at least 30% must
+be RVT. Timing is closed first with LVT and RVT cells, using SLVT only where
+repair needs it and never above 35%. Leakage recovery then swaps cells with
+slack to RVT until RVT reaches 30% or more, while setup at SS, hold at FF and
+every slew and capacitance limit still hold. Typical-corner leakage is
+recorded per level before and after recovery, on the same database (planned).
+The memories' leakage comes from their typical-only views and is reported
+apart from the cells', since the recovery does not change it.
+
+The merge loop is the reason the depth stage exists. With the adder in the
+loop, the slices would have needed SLVT throughout, about 48% of the lane's
+cells. The lane placement timing run and the lane Vt mix report check the
+result (planned).
+
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells (estimate)
+     - planned at
+     - specification's limit
+   * - lane
+     - 26,000
+     - ``LIST_DEPTH`` = 16
+     - 52,000
+   * - top, own cells
+     - 16,000
+     - ten memories, eight lanes
+     - 32,000
+   * - total placed
+     - 8 x 26,000 + 16,000 = 224,000
+     - 
+     - 
+
+``LIST_DEPTH`` moves the lane's size most, through the two lists and their
+comparators. It is set after the first synthesis to the value from 10 to 16
+that comes nearest 26,000 cells and still meets the workload figure at that
+depth. Long paths are fixed in the RTL while that is still cheap.
+
+Planned figures
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate used here
+     - replaced by
+   * - lane cells and area
+     - 26,000 cells, 3,800 um\ :sup:`2`
+     - first synthesis of the lane
+   * - lane and die outline
+     - 59 x 119 um, 385 x 257 um
+     - re-derivation from the first synthesis
+   * - workload figure
+     - 128 cycles or less
+     - workload run
+   * - merge loop and depth stage
+     - 730 ps and 700 ps
+     - lane placement timing run
+   * - Vt mix and leakage
+     - within 35% SLVT and 30% RVT
+     - lane Vt mix report, and the same per level
+   * - memory paths
+     - 567 ps and 835 ps left at SS (estimates)
+     - memory path slack report
+   * - lane port split
+     - 377 ps top, 538 ps lane
+     - flat timing across the hierarchy
+   * - static drop
+     - within 1% and 2%
+     - drop analysis per level
