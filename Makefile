@@ -1,0 +1,135 @@
+# Virden-HSR: synthesis, layout, tests and sign-off of both levels
+
+include tools/tools.mk
+
+BUILD ?= build
+LEVELS := hsr_lane hsr
+RTL := $(sort $(wildcard rtl/*.sv))
+export FLOW_HOME
+
+# LIST_DEPTH empty keeps the RTL's default. A trial gives both it and a
+# scratch folder, for example:
+#   make synth-hsr_lane LIST_DEPTH=12 BUILD=build/trials/depth12
+LIST_DEPTH ?=
+
+.DELETE_ON_ERROR:
+.PHONY: all synth cells equivalence equivalence-placed early test signoff clean FORCE
+.PHONY: ci ci-bench ci-flow ci-equivalence ci-early
+FORCE:
+
+all: synth
+
+# Stamps
+# A stamp lists the SHA-256 of a step's input files, then the words of its
+# settings and tool versions. It is rewritten only when that list changes, so
+# a step that depends on its stamp is redone when the content of its inputs
+# changes, whatever their dates. A stamp made by a pattern rule must be listed
+# under .PRECIOUS, or make removes it as an intermediate file.
+# Usage in a recipe: $(call stamp,FILES,WORDS)
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1) && printf '%s\n' $(2); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+# The top is synthesized with the lane as a black box, since the lane is a
+# hardened partition whose views come from its own layout.
+SDC_hsr_lane := constraints/hsr_lane.func.sdc constraints/ocv.sdc
+SDC_hsr := constraints/hsr.func.sdc constraints/ocv.sdc constraints/hsr.memories.sdc
+BLACKBOXES_hsr := hsr_lane
+RESETS_hsr_lane := rst_n
+RESETS_hsr := rst_n aresetn
+
+synth_environment = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
+	RTL_FILES="$(RTL)" SDC=constraints/$(1).func.sdc \
+	BLACKBOXES="$(BLACKBOXES_$(1))" RESETS="$(RESETS_$(1))" LIST_DEPTH="$(LIST_DEPTH)" \
+	STAGES_DIR=$(BUILD)/$(1)/synth_stages
+
+.PRECIOUS: $(BUILD)/%/synth.stamp $(BUILD)/%/synth.v
+$(BUILD)/%/synth.stamp: FORCE
+	$(call stamp,$(RTL) $(SDC_$*) /opt/signoff/sdc.tcl tools/synth.tcl,"$(SYNTH_VERSION)" LIST_DEPTH=$(LIST_DEPTH) RESETS="$(RESETS_$*)" BLACKBOXES="$(BLACKBOXES_$*)")
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
+	@echo "synthesis of $* in $(@D)"
+	@$(call synth_environment,$*) $(SYNTH) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/synth_cells.txt
+
+synth: $(addprefix synth-,$(LEVELS))
+$(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v ;
+
+cells: synth
+	@for level in $(LEVELS); do cat $(BUILD)/$$level/synth_cells.txt; echo; done
+
+# Equivalence with the RTL
+# The lane is proved, as synthesized and as stitched after placement. The
+# top's own logic is small and holds the lane as a black box.
+.PRECIOUS: $(BUILD)/%/equivalence.stamp $(BUILD)/%/equivalence-placed.stamp
+$(BUILD)/%/equivalence.stamp: $(BUILD)/%/synth.v FORCE
+	$(call stamp,$(RTL) $< $(EQUIV_INPUTS),"$(EQUIV_VERSION)" LIST_DEPTH=$(LIST_DEPTH))
+
+$(BUILD)/%/equivalence-placed.stamp: $(BUILD)/%/5_scan_stitch.v FORCE
+	$(call stamp,$(RTL) $< $(EQUIV_INPUTS),"$(EQUIV_VERSION)" LIST_DEPTH=$(LIST_DEPTH))
+
+$(BUILD)/%/equivalence.pass: $(BUILD)/%/equivalence.stamp
+	@rm -f $@
+	@$(call synth_environment,$*) $(EQUIV) $(BUILD)/$*/synth.v > $(@D)/equivalence.log 2>&1 || { tail -20 $(@D)/equivalence.log; exit 1; }
+	@tail -1 $(@D)/equivalence.log
+	@touch $@
+
+$(BUILD)/%/equivalence-placed.pass: $(BUILD)/%/equivalence-placed.stamp
+	@rm -f $@
+	@$(call synth_environment,$*) $(EQUIV) $(BUILD)/$*/5_scan_stitch.v > $(@D)/equivalence-placed.log 2>&1 || { tail -20 $(@D)/equivalence-placed.log; exit 1; }
+	@tail -1 $(@D)/equivalence-placed.log
+	@touch $@
+
+equivalence: $(BUILD)/hsr_lane/equivalence.pass
+equivalence-placed: $(BUILD)/hsr_lane/equivalence-placed.pass
+
+# Early sign-off of each level's synthesized netlist
+early: $(addprefix early-,$(LEVELS))
+$(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/synth.v
+	signoff run signoff/$*.toml -j $(THREADS) --early $< --out $(BUILD)/$*/early
+
+# Testbench runs, all of them in the simulator
+# tests/tests.mk lists its run targets in TESTS.
+-include tests/tests.mk
+ifeq ($(strip $(TESTS)),)
+test:
+	@echo "no bench runs: tests/tests.mk is missing or lists none in TESTS" >&2; exit 1
+else
+test: $(TESTS)
+endif
+
+# Layout stages
+-include flow/stages.mk
+
+# Continuous integration
+# The lock, design and bench checks of both levels, the lane through
+# placement and scan stitching with its floorplan check and both proofs, and
+# the early sign-off on the lane's placed design and the top's netlist.
+# Mutants join CI_CHECKS once the bench passes.
+CI_CHECKS ?= lock,design,bench
+
+ci-bench:
+	signoff run signoff/hsr_lane.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/ci/bench_hsr_lane
+	signoff run signoff/hsr.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/ci/bench_hsr
+
+ci-flow: place-hsr_lane floorplan-check-hsr_lane
+
+ci-equivalence: equivalence equivalence-placed
+
+ci-early: $(BUILD)/hsr_lane/5_scan_stitch.def $(BUILD)/hsr/synth.v
+	signoff run signoff/hsr_lane.toml -j $(THREADS) --early $(BUILD)/hsr_lane/5_scan_stitch.def --out $(BUILD)/ci/early_hsr_lane
+	signoff run signoff/hsr.toml -j $(THREADS) --early $(BUILD)/hsr/synth.v --out $(BUILD)/ci/early_hsr
+
+ci: ci-bench ci-flow ci-equivalence ci-early
+
+# Full sign-off
+# Every level is built to GDS, the lane first, and each is then judged.
+signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
+	signoff run signoff/hsr_lane.toml -j $(THREADS)
+	signoff run signoff/hsr.toml -j $(THREADS)
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
