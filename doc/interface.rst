@@ -446,6 +446,15 @@ valid and ready are both high. Valid and its data stay unchanged until the
 transfer; ready may be high without valid. Each side drives its signal from a
 register.
 
+Because each side registers the other's signal before using it, the side that
+drives valid sees a transfer one cycle late. After a transfer at edge T, the
+old word or tile is still on the port, with valid high, until just after edge
+T + 1. The driver of ready must therefore hold ready low at edge T + 1, and a
+valid that it saw in the cycle after a transfer counts for nothing. The top's
+collector never grants one lane at two edges in a row and counts only real
+transfers. The lane raises ``tile_ready`` for one cycle at a time, and the top
+raises ``tile_valid`` again at the earliest two edges after a transfer.
+
 A block is four consecutive slots of a bank half. Blocks are handed out in
 order 0, 1, 2 and so on, and the n-th span (from 0) of local row r goes to slot
 n mod 4 of the (n / 4)-th block whose owner is r. Blocks past the last one in
