@@ -1,0 +1,74 @@
+# Abstract and SS timing view of a placed partition, for the level above
+
+source [file dirname [info script]]/common.tcl
+
+load_stage 5_scan_stitch
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The view counts no driver at the ports, since the level above brings its
+# own. A driving cell on the clock port would add its delay to every arc.
+set_drive 0 [all_inputs]
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_ss $build_dir/${design}_ss.lib
+
+# The router closes every layer in use over the whole die, feeder bands too.
+# The feeder layer's obstruction is therefore rewritten as the strips between
+# the lane's own routing blockages on that layer.
+set raw $build_dir/${design}_closed.lef
+write_abstract_lef -bloat_occupied_layers $raw
+
+set bands {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $feeder_layer} {
+        lappend bands [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    }
+}
+set die [$block getDieArea]
+set width [expr {double([$die xMax]) / $dbu}]
+set height [expr {double([$die yMax]) / $dbu}]
+set strips {}
+set bottom 0.0
+foreach band [lsort -real -index 0 $bands] {
+    lassign $band low high
+    if {$low > $bottom} {
+        lappend strips [format "     RECT  0 %.3f %.3f %.3f ;" $bottom $width $low]
+    }
+    set bottom $high
+}
+if {$bottom < $height} {
+    lappend strips [format "     RECT  0 %.3f %.3f %.3f ;" $bottom $width $height]
+}
+
+set in [open $raw]
+set lines [split [read $in] \n]
+close $in
+set out [open $build_dir/$design.lef w]
+set in_obstruction 0
+set layer ""
+set rewritten 0
+foreach line $lines {
+    if {[string trim $line] eq "OBS"} {
+        set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+        set in_obstruction 0
+    }
+    if {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+        puts $out $line
+        if {$layer eq $feeder_layer} {
+            puts $out [join $strips \n]
+            incr rewritten
+        }
+        continue
+    }
+    if {$in_obstruction && $layer eq $feeder_layer && [regexp {^\s*RECT} $line]} {
+        continue
+    }
+    puts $out $line
+}
+close $out
+if {$rewritten != 1 || ![llength $bands]} {
+    error "abstract: no obstruction on $feeder_layer to open, or no feeder bands"
+}

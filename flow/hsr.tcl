@@ -1,0 +1,94 @@
+# Top settings
+
+# Libraries
+# The lane's views come from its own placement, beside this level's folder.
+set lane_dir [file dirname $build_dir]/hsr_lane
+set macro_views [list \
+    $platform_dir/lef/fakeregfile_128x64.lef $platform_dir/lib/NLDM/fakeregfile_128x64.lib \
+    $platform_dir/lef/fakeram7_64x256.lef $platform_dir/lib/NLDM/fakeram7_64x256.lib \
+    $lane_dir/hsr_lane.lef $lane_dir/hsr_lane_ss.lib]
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_SL DFFHQx4* DFFASRHQN*}
+
+# Floorplan
+# Two rows of lanes with the central channel between them set the die's
+# height, and the die is 1.5 times as wide. Lanes sit on a grid that keeps
+# their M4 pins on the top's tracks.
+set aspect_ratio 1.5
+set core_margin {1.728 2.16}
+set outline_grid {1.728 2.16}
+set lane_instances {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7}
+set lane_channel 8.64
+
+# Lanes by row and column from west to east, outer lanes at the die's edges
+set lane_rows {
+    north {u_lane0 u_lane1 u_lane2 u_lane3}
+    south {u_lane4 u_lane5 u_lane6 u_lane7}
+}
+
+# Memories in the spine. Banks stand in two columns above the visibility
+# buffers, in lane order from north, each column's pins facing its lanes. The
+# buffers stand side by side at the south end, pins facing the column between
+# them.
+set bank_columns {
+    west {u_bank0 u_bank1 u_bank4 u_bank5}
+    east {u_bank2 u_bank3 u_bank6 u_bank7}
+}
+set buffers {west u_vis0 east u_vis1}
+set bank_lane_gap 12.96
+set bank_spacing 8.64
+set buffer_lane_gap 8.64
+set buffer_south_space 4.32
+set buffer_bank_gap 6.48
+
+# Keep-outs
+# A hard halo round every memory, and a sparse zone before its pin edge with
+# room for hold buffers. Channels between lanes carry wires only.
+set memory_halo 1.08
+set pin_zone_depth 6.48
+set pin_zone_density 40
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_halo 1.08
+
+# Pins by edge, on the spine's width north and south and on the central
+# channel west and east
+set pin_groups {
+    top    {spn_* clk rst_n}
+    bottom {res_*}
+    left   {s_axi_* aclk aresetn}
+    right  {scan_in* scan_out* scan_en test_mode}
+}
+set vertical_pin_layers {M5 M7}
+set horizontal_pin_layers {M4 M6}
+
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Power grid
+# M1 rails under the spine's cells and M7 straps over everything, meshed on M8
+# and M9, which carries the supply pins. Lanes join at their M6 pins and
+# memories at their M4 pins.
+set supply_pin_layers M9
+set rail_width 0.018
+set core_straps {
+    M7 {-width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.7}
+    M8 {-width 1.6 -spacing 1.0 -pitch 43.2 -offset 10.8}
+    M9 {-width 1.6 -spacing 1.0 -pitch 43.2 -offset 10.8}
+}
+set core_connects {M1 M7 {} M7 M8 {} M8 M9 0.114}
+set macro_grids {
+    lanes hsr_lane 0 {M6 M7 0.078}
+    memories {fakeregfile_128x64 fakeram7_64x256} 0 {M4 M7 {}}
+}
+
+# Scan
+set scan_enable_port scan_en
+set scan_clocks {clk {32 33 34 35} aclk {36}}
+set scan_row_height 2.16
+set scan_no_end {u_core_reset.* u_axi_reset.*}
+set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+
+# Placement
+set place_density 0.55
