@@ -104,6 +104,10 @@ endif
 # Layout stages
 -include flow/stages.mk
 
+# The project's own checks: scan flush, reset, flat timing, Vt mix,
+# leakage and physical targets
+include scripts/checks.mk
+
 # Continuous integration
 # The lock, design and bench checks of both levels, the lane through
 # placement and scan stitching with its floorplan check and both proofs, and
