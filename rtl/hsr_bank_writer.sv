@@ -1,8 +1,10 @@
 // Bank writer and hand-off for one span bank and its lane.
 // The select stage walks the beat ring with this bank's pointer and issues
-// the bank's spans one per cycle, then the tile's end marker. The write stage
-// gives each span a slot from blocks of four handed out on demand, writes it
-// to the bank, and at the marker closes the half into the hand-off register.
+// the bank's spans one per cycle, then the tile's end marker. It passes the
+// next entry in the same cycle when that entry has nothing for the bank and
+// does not close the tile. The write stage gives each span a slot from blocks
+// of four handed out on demand, writes it to the bank, and at the marker
+// closes the half into the hand-off register.
 // A half is not written again until the lane reports it has read it.
 
 module hsr_bank_writer #(
@@ -12,14 +14,16 @@ module hsr_bank_writer #(
     input  logic          reset_n,
     input  logic          scan_en,
 
-    input  logic [1:0]    pointer,
+    input  logic [2:0]    pointer,
     input  logic          available,
-    input  logic [3:0]    entry_last,
-    input  logic [15:0]   entry_mask,
-    input  logic [79:0]   entry_row,
-    input  logic [1023:0] entry_data,
-    input  logic [95:0]   entry_clear_depth,
+    input  logic          next_clear,
+    input  logic [7:0]    entry_last,
+    input  logic [31:0]   entry_mask,
+    input  logic [159:0]  entry_row,
+    input  logic [2047:0] entry_data,
+    input  logic [191:0]  entry_clear_depth,
     output logic          advance,
+    output logic          skip_next,
 
     output logic          write_enable,
     output logic [6:0]    write_address,
@@ -57,7 +61,7 @@ module hsr_bank_writer #(
 
     logic        span_valid;
     logic        close_valid;
-    logic [1:0]  token_entry;
+    logic [2:0]  token_entry;
     logic [1:0]  token_index;
     logic [1:0]  token_row;
     logic        token_half;
@@ -109,6 +113,7 @@ module hsr_bank_writer #(
     assign issue_close = available & ~(|remaining) & last & may_write & ~tile_valid & ~close_valid;
     assign skip = available & ~(|remaining) & ~last;
     assign advance = (issue_span & pick_only & ~last) | issue_close | skip;
+    assign skip_next = advance & next_clear;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
