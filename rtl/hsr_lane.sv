@@ -3,7 +3,7 @@
 // entries and swept through 32 sample slices, one list per pass. A finished
 // row leaves as two result words while the next row sweeps.
 module hsr_lane #(
-    parameter int LIST_DEPTH = 16
+    parameter int LIST_DEPTH = 13
 ) (
     input  logic         clk,
     input  logic         rst_n,
