@@ -1,0 +1,94 @@
+{
+  "top": "hsr",
+  "files": [
+    "rtl/hsr.sv",
+    "rtl/hsr_bank_writer.sv",
+    "rtl/hsr_beat_ring.sv",
+    "rtl/hsr_clock_gate.sv",
+    "rtl/hsr_collector.sv",
+    "rtl/hsr_config.sv",
+    "rtl/hsr_lane.sv",
+    "rtl/hsr_lane_key.sv",
+    "rtl/hsr_lane_reader.sv",
+    "rtl/hsr_lane_result.sv",
+    "rtl/hsr_lane_slice.sv",
+    "rtl/hsr_lane_slice_group.sv",
+    "rtl/hsr_lane_sorter.sv",
+    "rtl/hsr_lane_sweep.sv",
+    "rtl/hsr_readout.sv",
+    "rtl/hsr_reset_sync.sv",
+    "rtl/hsr_span_bank.sv",
+    "rtl/hsr_span_input.sv",
+    "rtl/hsr_status.sv",
+    "rtl/hsr_vis_buffer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "aclk",
+      "period_ns": 1.886,
+      "target_ns": 1.886
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "hsr_tb",
+    "files": [
+      "tb/hsr_model.sv",
+      "tb/hsr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=random +seed=2",
+      "+test=resets +seed=3",
+      "+test=capacity +seed=4",
+      "+test=passes +seed=5",
+      "+test=corners +seed=6",
+      "+test=drift +seed=7",
+      "+test=backpressure +seed=8",
+      "+test=config +seed=9"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/hsr_model.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_64x256",
+    "hsr_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/hsr.func.sdc",
+      "constraints/hsr.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tile_cycles",
+    "claimed": 128
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
