@@ -17,6 +17,10 @@ ROUTER_VERSION = $(shell laypnr --version)
 SIM = poppy sim --threads $(THREADS)
 SIM_VERSION = $(shell poppy --version)
 
+# A bench run: $(call SIM_RUN,FILE_LIST,TOP) followed by plusargs. The kit's
+# cell models carry specify blocks that a zero-delay bench does not want.
+SIM_RUN = $(SIM) -nospecify -f $(1) --top $(2)
+
 # Equivalence: eqcheck, through the project's script, which builds the
 # reference and the job from tools/eqcheck/job.yaml.in.
 EQUIV = tclsh tools/eqcheck/prove.tcl
