@@ -55,7 +55,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 2,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=random +seed=2",

@@ -182,7 +182,12 @@ module hsr_bank_writer #(
             if (new_block) begin
                 next_block <= next_block + 5'd1;
                 current_block[token_row] <= next_block[3:0];
-                owner[2*next_block[3:0] +: 2] <= token_row;
+                // A decoded write, because the mutants check's simulator
+                // misreads the shifted part-select that an indexed one becomes.
+                for (int b = 0; b < 16; b++) begin
+                    if (next_block[3:0] == b[3:0])
+                        owner[2*b +: 2] <= token_row;
+                end
             end
         end
     end
