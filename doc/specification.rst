@@ -123,16 +123,16 @@ beat with ``spn_mask`` = 0, for instance) still leaves as 128 beats of zeros.
 Passes
 ~~~~~~
 
-A lane sorts a row's spans into a list of ``LIST_DEPTH`` entries (10 to 16,
-planned at 16). A row of ``n`` stored spans takes ``ceil(n / LIST_DEPTH)``
+A lane sorts a row's spans into a list of ``LIST_DEPTH`` entries (10 to 16;
+13 was chosen after the first synthesis, see the size section). A row of ``n`` stored spans takes ``ceil(n / LIST_DEPTH)``
 passes, and at least one. The first pass takes the row's first ``LIST_DEPTH``
 spans in bank order, the second pass the next ``LIST_DEPTH``, and so on, and
 every pass merges into the state that the previous pass left. Spans that cover
 no sample are stored and counted like any other. The ``PASSES`` counter
 therefore grows by ``max(0, ceil(n / LIST_DEPTH) - 1)`` for every row, where
 ``n`` counts the spans stored for the row (not the dropped ones). At
-``LIST_DEPTH`` 16, a row of 40 spans takes passes of 16, 16 and 8 spans and
-adds 2.
+``LIST_DEPTH`` 13, a row of 40 spans takes passes of 13, 13, 13 and 1 spans and
+adds 3.
 
 A pass may end early, as described under the lane's pass control below, but an
 early end never skips a later pass of the same row, so the pass count above is
@@ -171,17 +171,25 @@ Write crossbar and bank queues
 Span ``k`` of a beat goes to bank ``row mod 8``, so the spans of one primitive,
 which cover neighbouring rows, spread over all eight banks. Rather than copying
 each span into a queue of its bank, the crossbar stores every beat once, in a
-ring of a few beats, and each bank has its own read pointer into the ring. The
+ring of eight beats, and each bank has its own read pointer into the ring. The
 ring therefore acts as eight queues, one per bank. Each bank's writer walks
 the ring in order, takes only the spans of its own bank, in the order k = 0 to
-3 within a beat, and writes one of them per cycle into its bank. An entry of
-the ring is freed when all eight writers have passed it, and ``spn_ready``
-falls when the ring has no room for two more beats.
+3 within a beat, and writes one of them per cycle into its bank. In the cycle
+in which a writer leaves an entry, it also passes the next one if that entry
+holds no span of its bank and does not close a tile, so a writer that fell
+behind catches up while other banks' spans go by. An entry of the ring is
+freed when all eight writers have passed it. ``spn_ready`` is set for the next
+cycle only if at most six entries are held after the current edge, because two
+more beats can still arrive before a low ``spn_ready`` takes effect.
 
 The pointers decouple the banks from each other within the depth of the ring.
 A beat whose four spans all go to bank 3 is taken at once, and bank 3 writes
 them over four cycles while the other banks go on to the next beats. A bank
-that falls behind by the whole ring holds back the input.
+that falls behind by more than four entries holds back the input. At two spans
+per beat, both spans of a beat go to one bank about one beat in eight; with a
+ring of four beats and one entry passed per cycle, each such beat cost a cycle
+of input, and the workload figure at two spans per cycle was 142.6 cycles. With
+eight beats and the second pass it is 128.0 (run r03).
 
 End markers
 ~~~~~~~~~~~
@@ -491,8 +499,10 @@ average, including tiles in which one lane gets four rows of 16 spans, and holds
 ``res_ready`` high. It prints ``FIGURE tile_cycles N``, where ``N`` is the
 number of cycles from the last result beat of the first tile to the last result
 beat of the last tile, divided by the number of tiles after the first. The
-specification's limit is ``N`` of 128 or less. The figure is planned, and it is
-measured at the ``LIST_DEPTH`` that is finally chosen.
+specification's limit is ``N`` of 128 or less. At ``LIST_DEPTH`` 13 the run
+measures 128.0 for the random workload, 128.0 with the input limited to two
+spans per cycle, and 128.0 in the drift run's tiles with one or four heavy
+lanes (run r03).
 
 
 Memories
@@ -937,11 +947,11 @@ Size
      - planned at
      - specification's limit
    * - lane
-     - 26,000
-     - ``LIST_DEPTH`` = 16
+     - 26,000 planned, 26,500 synthesized
+     - ``LIST_DEPTH`` = 13
      - 52,000
    * - top, own cells
-     - 16,000
+     - 16,000 planned, 25,570 synthesized
      - ten memories, eight lanes
      - 32,000
    * - total placed
@@ -952,7 +962,11 @@ Size
 ``LIST_DEPTH`` moves the lane's size most, through the two lists and their
 comparators. It is set after the first synthesis to the value from 10 to 16
 that comes nearest 26,000 cells and still meets the workload figure at that
-depth. Long paths are fixed in the RTL while that is still cheap.
+depth. The first synthesis gave 23,859 cells at 10, 25,378 at 12, 26,500 at 13,
+26,931 at 14 and 28,694 at 16 (run r01), so ``LIST_DEPTH`` is 13. The top's own
+logic is over its plan, mostly in the eight bank writers' span selects and the
+eight-beat ring (run r03); the specification's limit of 1.5 x 32,000 cells
+holds.
 
 Planned figures
 ~~~~~~~~~~~~~~~
