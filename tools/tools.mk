@@ -10,6 +10,9 @@ SYNTH_VERSION = $(shell gatesyn --version)
 # Place and route: laypnr takes OpenROAD's Tcl. A stage runs as
 # $(ROUTER) -exit SCRIPT.
 ROUTER = laypnr -no_init -no_splash -threads $(THREADS)
+# Steps that use laypnr's own commands, sourced by name from the layout
+# scripts (flow/common.tcl, stage_hook)
+ROUTER_HOOKS = tools/hooks
 ROUTER_VERSION = $(shell laypnr --version)
 
 # Simulation: poppy compiles and runs at once and exits 1 on $$error or a
