@@ -13,7 +13,7 @@ export FLOW_HOME
 LIST_DEPTH ?=
 
 .DELETE_ON_ERROR:
-.PHONY: all synth cells equivalence equivalence-placed early test signoff clean FORCE
+.PHONY: all synth cells equivalence equivalence-placed early test signoff layout clean FORCE
 .PHONY: ci ci-bench ci-flow ci-equivalence ci-early
 FORCE:
 
@@ -130,10 +130,15 @@ ci-early: $(BUILD)/hsr_lane/5_scan_stitch.def $(BUILD)/hsr/synth.v
 ci: ci-bench ci-flow ci-equivalence ci-early
 
 # Full sign-off
-# Every level is built to GDS, the lane first, and each is then judged.
-signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
-	signoff run signoff/hsr_lane.toml -j $(THREADS)
-	signoff run signoff/hsr.toml -j $(THREADS)
+# Every level is built to GDS, the lane first with its views, and each is
+# then judged, the lane before the top, whose check of levels reads the
+# lane's run.
+signoff: views-hsr_lane $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
+	signoff run signoff/hsr_lane.toml -j $(THREADS) --out $(BUILD)/signoff/hsr_lane
+	signoff run signoff/hsr.toml -j $(THREADS) --out $(BUILD)/signoff/hsr
+
+# Layout of each level to GDS, and the lane's views for the top
+layout: views-hsr_lane gds-hsr
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

@@ -21,7 +21,9 @@ set_case_analysis 1 [get_ports test_mode]
 
 # Drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 4 [all_outputs]
+# An outer lane's outputs cross the inner lane to the spine, about 75 um of
+# the top's wire (15 fF).
+set_load 15 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 

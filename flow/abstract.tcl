@@ -1,17 +1,40 @@
-# Abstract and SS timing view of a placed partition, for the level above
+# Views of a routed partition for the level above: the abstract, or the
+# timing model at one corner
 
 source [file dirname [info script]]/common.tcl
 
-load_stage 5_scan_stitch
-
+set view $::env(VIEW)
+read_lefs
+if {$view ne "lef"} {
+    read_corner_libs [string toupper $view]
+}
+read_db $build_dir/final.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The view counts no driver at the ports, since the level above brings its
-# own. A driving cell on the clock port would add its delay to every arc.
-set_drive 0 [all_inputs]
-estimate_parasitics -placement
-write_timing_model -library_name ${design}_ss $build_dir/${design}_ss.lib
+# Timing model
+# One corner a session, since with several loaded every model takes the slow
+# clock-to-output. The constraints are read from a copy without the driving
+# cells, which the model would count into every arc, clock included. The
+# level above brings its own drivers.
+if {$view ne "lef"} {
+    set copy $build_dir/views/$view
+    file mkdir $copy
+    foreach sdc [glob constraints/*.sdc] {
+        set in [open $sdc]
+        set text [read $in]
+        close $in
+        set out [open $copy/[file tail $sdc] w]
+        puts $out [join [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\s}] \n]
+        close $out
+    }
+    set ::clock_tree_built 1
+    read_sdc $copy/$design.func.sdc
+    source $platform_dir/setRC.tcl
+    read_spef $build_dir/final.spef
+    write_timing_model -library_name ${design}_$view $build_dir/${design}_$view.lib
+    exit
+}
 
 # The router closes every layer in use over the whole die, feeder bands too.
 # The feeder layer's obstruction is therefore rewritten as the strips between

@@ -90,28 +90,64 @@ if {[info exists pin_order]} {
     }
 }
 
+# Rows under hard blockages are cut, so that the taps and end caps go only to
+# the pieces where cells can stand. Pieces too short for end caps and a few
+# cells are dropped. Partial blockages keep their rows and taps.
+set hard {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+        lappend hard [$blockage getBBox]
+    }
+}
+set cut 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set covers {}
+    foreach area $hard {
+        if {[$area yMin] < [$box yMax] && [$area yMax] > [$box yMin] \
+            && [$area xMin] < [$box xMax] && [$area xMax] > [$box xMin]} {
+            lappend covers [list [$area xMin] [$area xMax]]
+        }
+    }
+    if {![llength $covers]} {
+        continue
+    }
+    set site [$row getSite]
+    set pitch [$site getWidth]
+    lassign [$row getOrigin] origin_x origin_y
+    set pieces {}
+    set start [$box xMin]
+    foreach cover [lsort -integer -index 0 $covers] {
+        lassign $cover low high
+        if {$low > $start} {
+            lappend pieces $start $low
+        }
+        set start [expr {max($start, $high)}]
+    }
+    if {$start < [$box xMax]} {
+        lappend pieces $start [$box xMax]
+    }
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    set index 0
+    foreach {low high} $pieces {
+        set first [expr {($low - $origin_x + $pitch - 1) / $pitch}]
+        set last [expr {($high - $origin_x) / $pitch}]
+        if {$last - $first < $row_min_sites} {
+            continue
+        }
+        odb::dbRow_create $block ${name}_$index $site [expr {$origin_x + $first * $pitch}] $origin_y \
+            $orient HORIZONTAL [expr {$last - $first}] $pitch
+        incr index
+    }
+    incr cut
+}
+puts "rows cut at hard blockages: $cut"
+
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $tap_halo -halo_width_y $tap_halo
-
-# Taps under hard or partial placement blockages would be taken for cells
-# placed there, so they go. The rows beyond the blockages keep theirs.
-foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} {
-        continue
-    }
-    set area [$blockage getBBox]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
-            continue
-        }
-        set box [$inst getBBox]
-        if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] \
-            && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
-            odb::dbInst_destroy $inst
-        }
-    }
-}
 
 # Feeder bands
 # Routing blockages over whole bands of the feeder layer, so the lane leaves

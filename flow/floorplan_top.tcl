@@ -67,7 +67,11 @@ foreach {side banks} $bank_columns {
 # Memory keep-outs
 # Beside the hard halo, the strip in front of the pin edge is a partial
 # blockage, which leaves room there for the buffers that hold repair adds.
-# Soft blockages did not keep placement out.
+# Soft blockages did not keep placement out. The strip stops two taps' width
+# short of the halo, where the rows' end caps stand, since a fixed cell under
+# a blockage fails placement, and without those end caps the nearest tap lay
+# over 30 um away.
+set zone_gap [expr {2.0 * [[[ord::get_db] findMaster $tap_cell] getWidth] / $dbu}]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock] || [$master getName] eq "hsr_lane"} {
@@ -81,11 +85,19 @@ foreach inst [$block getInsts] {
     create_blockage -region [list [expr {$x_low - $memory_halo}] [expr {$y_low - $memory_halo}] \
         [expr {$x_high + $memory_halo}] [expr {$y_high + $memory_halo}]]
     if {[$inst getOrient] eq "R0"} {
-        set zone [list [expr {$x_low - $memory_halo - $pin_zone_depth}] $y_low [expr {$x_low - $memory_halo}] $y_high]
+        set zone [list [expr {$x_low - $memory_halo - $pin_zone_depth}] $y_low \
+            [expr {$x_low - $memory_halo - $zone_gap}] $y_high]
     } else {
-        set zone [list [expr {$x_high + $memory_halo}] $y_low [expr {$x_high + $memory_halo + $pin_zone_depth}] $y_high]
+        set zone [list [expr {$x_high + $memory_halo + $zone_gap}] $y_low \
+            [expr {$x_high + $memory_halo + $pin_zone_depth}] $y_high]
     }
     create_blockage -region $zone -max_density $pin_zone_density
+
+    # The pins are reached on M4 from outside. Vias dropped onto them from M5
+    # had M4 pads that reached the supply stripes 48 nm inside the edge.
+    set edge [expr {[$inst getOrient] eq "R0" ? $x_low : $x_high}]
+    create_obstruction -layer $pin_keepout_layer \
+        -region [list [expr {$edge - $pin_keepout_width}] $y_low [expr {$edge + $pin_keepout_width}] $y_high]
 }
 
 # Channels between lanes carry wires only. Soft blockages here let timing

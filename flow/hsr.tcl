@@ -1,12 +1,13 @@
 # Top settings
 
 # Libraries
-# The lane's views come from its own placement, beside this level's folder.
+# The lane's views come from its own layout, beside this level's folder, one
+# Liberty file a corner.
 set lane_dir [file dirname $build_dir]/hsr_lane
 set macro_views [list \
     $platform_dir/lef/fakeregfile_128x64.lef $platform_dir/lib/NLDM/fakeregfile_128x64.lib \
     $platform_dir/lef/fakeram7_64x256.lef $platform_dir/lib/NLDM/fakeram7_64x256.lib \
-    $lane_dir/hsr_lane.lef $lane_dir/hsr_lane_ss.lib]
+    $lane_dir/hsr_lane.lef $lane_dir/hsr_lane_{corner}.lib]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_SL DFFHQx4* DFFASRHQN*}
 
 # Floorplan
@@ -46,8 +47,11 @@ set buffer_bank_gap 6.48
 set memory_halo 1.08
 set pin_zone_depth 6.48
 set pin_zone_density 40
+set pin_keepout_layer M5
+set pin_keepout_width 0.1
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
+set row_min_sites 20
 set tap_halo 1.08
 
 # Pins by edge, on the spine's width north and south and on the central
@@ -65,21 +69,32 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Power grid
-# M1 rails under the spine's cells and M7 straps over everything, meshed on M8
-# and M9, which carries the supply pins. Lanes join at their M6 pins and
-# memories at their M4 pins.
+# M1 and M2 rails under the spine's cells and M7 straps over everything,
+# meshed on M8 and M9, which carries the supply pins. Lanes join at their M6
+# pins and memories at their M4 pins.
 set supply_pin_layers M9
+set rail_layers {M1 M2}
 set rail_width 0.018
 set core_straps {
     M7 {-width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.7}
-    M8 {-width 1.6 -spacing 1.0 -pitch 43.2 -offset 10.8}
-    M9 {-width 1.6 -spacing 1.0 -pitch 43.2 -offset 10.8}
+    M8 {-width 1.6 -spacing 1.0 -pitch 10.8 -offset 10.8}
+    M9 {-width 1.6 -spacing 1.0 -pitch 10.8 -offset 10.8}
 }
-set core_connects {M1 M7 {} M7 M8 {} M8 M9 0.114}
+set core_connects {M1 M2 {} M2 M7 {} M7 M8 {} M8 M9 0.114}
 set macro_grids {
     lanes hsr_lane 0 {M6 M7 0.078}
     memories {fakeregfile_128x64 fakeram7_64x256} 0 {M4 M7 {}}
 }
+
+# Supply bumps
+# With M8 and M9 straps every 43.2 um the drop was 6% on VDD and 10% on VSS,
+# the worst at the banks. Straps every 10.8 um, which carry no signal, and
+# bumps on the crossings of their own net's straps brought it to about 2%.
+set bump_layer M9
+set bump_row_layer M8
+set bump_pitch 43.2
+set bump_margin 10.8
+set bump_pad 16.0
 
 # Scan
 set scan_enable_port scan_en
@@ -92,3 +107,46 @@ set scan_enable_buffer BUFx4_ASAP7_75t_R
 
 # Placement
 set place_density 0.55
+
+# Clock tree
+# Memory clock pins are detached for the tree, and each memory then gets a
+# buffer of its own fed from above the nearest register leaf. The lanes stay
+# on the tree, which balances their pins against the insertion delay in their
+# timing views. aclk is delayed at its root to clk's mean register latency.
+set port_buffer BUFx2_ASAP7_75t_R
+set clock_wire_layer M5
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+set cts_max_skew 25
+set cts_detached_masters {fakeregfile_128x64 fakeram7_64x256}
+set cts_detached_pins {clk wclk rclk}
+set cts_macro_buffer BUFx8_ASAP7_75t_L
+set cts_balanced_clocks {aclk clk}
+set cts_delay_buffer BUFx4_ASAP7_75t_L
+
+# Repair
+# Memory inputs need about 50 ps of hold at every corner, so hold repair
+# may add up to a few buffers an input in the sparse zones before their pins.
+set setup_margin 10
+set hold_margin 12
+set hold_buffer_percent 20
+
+# Global route
+# Wires crossing the memory columns and the lanes have M6 and M7 alone, and
+# these layers hold few pins, so they keep more of their tracks. M3 and M4
+# lose tracks at every M7 strap to the supply vias from the rails, which the
+# router already counts as blocked, so they are eased less.
+set routing_adjustments {M2 0.25 M3-M4 0.15 M5-M7 0}
+
+# Detailed route
+# Repair after routing sees the memories with the slow corner's derates,
+# which pads their inputs at FF by up to 25 ps more than sign-off asks.
+set routed_repair 1
+
+# Finish
+set filler_cells {
+    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

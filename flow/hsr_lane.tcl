@@ -35,6 +35,7 @@ set feeder_offset 4.32
 
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
+set row_min_sites 20
 set tap_halo 0
 
 set signal_layers M2-M6
@@ -45,12 +46,16 @@ set clock_layers M4-M6
 # counts from the core's lower edge. M5 straps every 2.16 um keep the M1 rails
 # short: at twice that pitch the drop estimate at SS was 1.9%, here 1.0%.
 set supply_pin_layers M6
+# Rails on M2 over those on M1, as in the kit's own grid. Vias from M1 rails
+# straight to M5 stood within 30 nm, corner to corner, of the router's V1s
+# (V1.S.3).
+set rail_layers {M1 M2}
 set rail_width 0.018
 set core_straps {
     M5 {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08}
     M6 {-width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.44}
 }
-set core_connects {M1 M5 {} M5 M6 {}}
+set core_connects {M1 M2 {} M2 M5 {} M5 M6 {}}
 set macro_grids {}
 
 # Scan
@@ -64,3 +69,37 @@ set scan_enable_buffer BUFx4_ASAP7_75t_R
 
 # Placement
 set place_density 0.62
+
+# Clock tree
+set port_buffer BUFx2_ASAP7_75t_R
+set clock_wire_layer M5
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+set cts_max_skew 25
+set cts_detached_masters {}
+set cts_detached_pins {}
+set cts_macro_buffer BUFx8_ASAP7_75t_L
+set cts_balanced_clocks {}
+set cts_delay_buffer BUFx4_ASAP7_75t_L
+
+# Repair
+# Hold is repaired at FF with margin for the few ps that flat timing at the
+# top reads worse inside the lane than the lane alone.
+set setup_margin 10
+set hold_margin 12
+set hold_buffer_percent 20
+
+# Global route
+# M5 and M6 hold no cell pins, so they keep more of their tracks.
+set routing_adjustments {M2-M4 0.25 M5-M6 0.1}
+
+# Detailed route
+set routed_repair 1
+
+# Finish
+set filler_cells {
+    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

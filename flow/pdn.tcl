@@ -11,7 +11,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layers
-add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+foreach layer $rail_layers {
+    add_pdn_stripe -grid core -layer $layer -width $rail_width -followpins
+}
 foreach {layer options} $core_straps {
     add_pdn_stripe -grid core -layer $layer {*}$options
 }

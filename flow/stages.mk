@@ -1,11 +1,16 @@
-# Layout stages of both levels, floorplan through placement
+# Layout stages of both levels, floorplan to GDS
 # Each stage reads the database of the one before it. The top's floorplan
-# needs the lane's abstract and SS timing view, made from the lane's placement.
+# needs the lane's abstract and SS timing view, made from the lane's routed
+# database, and its GDS merges the lane's.
 
 .SECONDEXPANSION:
 .PRECIOUS: $(BUILD)/%/1_floorplan.odb $(BUILD)/%/2_pdn.odb $(BUILD)/%/3_scan_swap.odb \
-	$(BUILD)/%/4_place.odb $(BUILD)/%/5_scan_stitch.odb $(BUILD)/%/5_scan_stitch.def $(BUILD)/%/5_scan_stitch.v
-.PHONY: $(addprefix place-,$(LEVELS)) $(addprefix floorplan-check-,$(LEVELS)) abstract-hsr_lane
+	$(BUILD)/%/4_place.odb $(BUILD)/%/5_scan_stitch.odb $(BUILD)/%/5_scan_stitch.def $(BUILD)/%/5_scan_stitch.v \
+	$(BUILD)/%/6_cts.odb $(BUILD)/%/7_grt.odb $(BUILD)/%/8_route.odb $(BUILD)/%/final.odb \
+	$(BUILD)/%/final.def $(BUILD)/%/final.spef $(BUILD)/%/final.gds
+.PHONY: $(addprefix place-,$(LEVELS)) $(addprefix floorplan-check-,$(LEVELS)) views-hsr_lane
+.PHONY: $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) $(addprefix route-,$(LEVELS))
+.PHONY: $(addprefix final-,$(LEVELS)) $(addprefix gds-,$(LEVELS)) bumps-hsr
 
 stage_inputs = flow/common.tcl flow/$$*.tcl $$(SDC_$$*)
 
@@ -13,15 +18,15 @@ stage_inputs = flow/common.tcl flow/$$*.tcl $$(SDC_$$*)
 define layout_stage
 @mkdir -p $(@D)/logs
 @echo "$(2) of $(or $(3),$*)"
-@DESIGN=$(or $(3),$*) BUILD_DIR=$(@D) THREADS=$(THREADS) $(ROUTER) -exit flow/$(2).tcl \
+@DESIGN=$(or $(3),$*) BUILD_DIR=$(@D) THREADS=$(THREADS) ROUTER_HOOKS=$(ROUTER_HOOKS) $(4) \
+	$(ROUTER) -exit flow/$(2).tcl \
 	> $(@D)/logs/$(1).log 2>&1 || { tail -30 $(@D)/logs/$(1).log; exit 1; }
 endef
 
 $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/synth.v flow/floorplan.tcl $(stage_inputs)
 	$(call layout_stage,1_floorplan,floorplan)
 
-$(BUILD)/hsr/1_floorplan.odb: flow/floorplan_top.tcl \
-	$(BUILD)/hsr_lane/hsr_lane.lef $(BUILD)/hsr_lane/hsr_lane_ss.lib
+$(BUILD)/hsr/1_floorplan.odb: flow/floorplan_top.tcl $(LANE_VIEWS)
 
 $(BUILD)/%/2_pdn.odb: $(BUILD)/%/1_floorplan.odb flow/pdn.tcl $(stage_inputs)
 	$(call layout_stage,2_pdn,pdn)
@@ -35,12 +40,59 @@ $(BUILD)/%/4_place.odb: $(BUILD)/%/3_scan_swap.odb flow/place.tcl $(stage_inputs
 $(BUILD)/%/5_scan_stitch.odb $(BUILD)/%/5_scan_stitch.def $(BUILD)/%/5_scan_stitch.v: $(BUILD)/%/4_place.odb flow/scan_stitch.tcl $(stage_inputs)
 	$(call layout_stage,5_scan_stitch,scan_stitch)
 
-$(BUILD)/hsr_lane/hsr_lane.lef $(BUILD)/hsr_lane/hsr_lane_ss.lib &: $(BUILD)/hsr_lane/5_scan_stitch.odb flow/abstract.tcl \
-	flow/common.tcl flow/hsr_lane.tcl $(SDC_hsr_lane)
-	$(call layout_stage,abstract,abstract,hsr_lane)
+$(BUILD)/%/6_cts.odb: $(BUILD)/%/5_scan_stitch.odb flow/cts.tcl $(stage_inputs)
+	$(call layout_stage,6_cts,cts)
+
+$(BUILD)/%/7_grt.odb: $(BUILD)/%/6_cts.odb flow/global_route.tcl $(stage_inputs)
+	$(call layout_stage,7_grt,global_route)
+
+$(BUILD)/%/8_route.odb: $(BUILD)/%/7_grt.odb flow/route.tcl $(stage_inputs)
+	$(call layout_stage,8_route,route)
+
+$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef &: \
+	$(BUILD)/%/8_route.odb flow/finish.tcl $(stage_inputs)
+	$(call layout_stage,9_final,finish)
+
+# GDS
+# The DEF is streamed with the kit's layer map and every cell kept as an
+# instance of its own layout. The memories have no layout and stay empty.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS_hsr = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+	$(BUILD)/hsr_lane/hsr_lane.lef
+GDS_LAYOUTS_hsr = $(BUILD)/hsr_lane/final.gds
+GDS_ALLOW_EMPTY_hsr = fake.*
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py $$(GDS_LAYOUTS_$$*)
+	@echo "gds of $*"
+	@DESIGN=$* BUILD_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) GDS_LEFS="$(KIT_LEFS) $(GDS_LEFS_$*)" \
+		GDS_LAYOUTS="$(KIT_GDS) $(GDS_LAYOUTS_$*)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY_$*)" \
+		$(PYTHON_EXE) flow/gds.py > $(@D)/logs/gds.log 2>&1 || { tail -30 $(@D)/logs/gds.log; exit 1; }
+
+# Views of the lane for the top, each in a session of its own
+LANE_VIEWS = $(BUILD)/hsr_lane/hsr_lane.lef $(foreach corner,ss tt ff,$(BUILD)/hsr_lane/hsr_lane_$(corner).lib)
+$(BUILD)/hsr_lane/hsr_lane.lef: $(BUILD)/hsr_lane/final.odb flow/abstract.tcl flow/common.tcl flow/hsr_lane.tcl
+	$(call layout_stage,view_lef,abstract,hsr_lane,VIEW=lef)
+
+$(BUILD)/hsr_lane/hsr_lane_%.lib: $(BUILD)/hsr_lane/final.odb $(BUILD)/hsr_lane/final.spef flow/abstract.tcl \
+	flow/common.tcl flow/hsr_lane.tcl $(wildcard constraints/*.sdc)
+	$(call layout_stage,view_$*,abstract,hsr_lane,VIEW=$*)
+
+# Supply bumps of the top as sign-off's source points, for signoff/hsr.toml
+$(BUILD)/hsr/bumps.toml: $(BUILD)/hsr/2_pdn.odb flow/bumps.tcl flow/common.tcl flow/hsr.tcl
+	$(call layout_stage,bumps,bumps,hsr)
+
+bumps-hsr: $(BUILD)/hsr/bumps.toml ;
 
 $(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/5_scan_stitch.odb ;
-abstract-hsr_lane: $(BUILD)/hsr_lane/hsr_lane.lef ;
+$(addprefix cts-,$(LEVELS)): cts-%: $(BUILD)/%/6_cts.odb ;
+$(addprefix grt-,$(LEVELS)): grt-%: $(BUILD)/%/7_grt.odb ;
+$(addprefix route-,$(LEVELS)): route-%: $(BUILD)/%/8_route.odb ;
+$(addprefix final-,$(LEVELS)): final-%: $(BUILD)/%/final.odb ;
+$(addprefix gds-,$(LEVELS)): gds-%: $(BUILD)/%/final.gds ;
+views-hsr_lane: $(LANE_VIEWS) $(BUILD)/hsr_lane/final.gds ;
 
 # Floorplan and scan targets on the placed design
 $(addprefix floorplan-check-,$(LEVELS)): floorplan-check-%: $(BUILD)/%/5_scan_stitch.def scripts/check_floorplan.tcl

@@ -22,7 +22,7 @@ modes = ["func"]
 input_ns = [0.0, 0.377]
 output_ns = [0.0, 0.377]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
+load_ff = 15
 
 [[timing.port]]
 name = "*"
@@ -30,7 +30,7 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
+load_ff = 15
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,32 @@
+# Global route, with repair on the routed estimates
+
+source [file dirname [info script]]/common.tcl
+
+load_stage 6_cts read_repair_views
+set ::clock_tree_built 1
+read_constraints
+stage_hook constraints
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route -congestion_report_file $build_dir/reports/7_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_stage 7_grt_before_repair
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion.rpt
+
+check_antennas -report_file $build_dir/reports/7_antennas.rpt
+
+estimate_parasitics -global_routing
+report_stage 7_grt
+
+save_stage 7_grt
