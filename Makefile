@@ -14,7 +14,7 @@ LIST_DEPTH ?=
 
 .DELETE_ON_ERROR:
 .PHONY: all synth cells equivalence equivalence-placed early test signoff layout clean FORCE
-.PHONY: ci ci-bench ci-flow ci-equivalence ci-early
+.PHONY: ci ci-bench ci-flow ci-equivalence ci-early pictures
 FORCE:
 
 all: synth
@@ -142,3 +142,16 @@ layout: views-hsr_lane gds-hsr
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+# Layout pictures for the README, drawn from each level's final DEF
+PICTURE_LEFS_hsr_lane :=
+PICTURE_LEFS_hsr := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(BUILD)/hsr_lane/hsr_lane.lef
+PICTURE_WIDTH_hsr_lane := 300
+PICTURE_WIDTH_hsr := 600
+
+pictures: doc/images/hsr.png doc/images/hsr_lane.png
+doc/images/%.png: $(BUILD)/%/final.def scripts/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH_$*) \
+		PICTURE_LEFS="$(PICTURE_LEFS_$*)" openroad -no_init -no_splash -exit scripts/picture.tcl > $(BUILD)/$*/picture.log 2>&1

@@ -67,3 +67,4 @@ estimated from placement and ideal clocks.
    r01_first_synthesis
    r02_first_placement
    r03_input_ring
+   r04_first_routing

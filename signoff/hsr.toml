@@ -144,3 +144,30 @@ scheme = "other"
 from = ["rst_n", "aresetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronizers, so that scan controls the resets as data"
+
+# AXI4-Lite port bits that the register map leaves unused
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every response is OKAY, unmapped addresses included"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "protection types are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte address within a word selects nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wstrb[3]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+         "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no writable register has bits 31 to 24"
+
+# The wrapper holds only the kit's clock gate cell
+[[mutants.keep]]
+module = "hsr_clock_gate"
+reason = "it instantiates the kit's clock gate cell and has no logic of its own"

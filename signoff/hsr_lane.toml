@@ -42,3 +42,17 @@ reason = "the scan chains are swapped in and stitched in layout; the RTL only ti
 what = "unread_input"
 names = ["test_mode"]
 reason = "the lane's reset comes registered from the top and has no synchronizer to bypass; the port keeps the lane's test interface the same as the top's"
+
+# Memories of the top, which the lane's bench simulates around it
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+# The wrapper holds only the kit's clock gate cell
+[[mutants.keep]]
+module = "hsr_clock_gate"
+reason = "it instantiates the kit's clock gate cell and has no logic of its own"
