@@ -53,7 +53,8 @@
       "+test=corners +seed=6",
       "+test=drift +seed=7",
       "+test=backpressure +seed=8",
-      "+test=config +seed=9"
+      "+test=config +seed=9",
+      "+test=depths +seed=10"
     ],
     "instance": "dut.u_lane0"
   },

@@ -56,3 +56,10 @@ model = ["sim/fakeram7_64x256.v"]
 [[mutants.keep]]
 module = "hsr_clock_gate"
 reason = "it instantiates the kit's clock gate cell and has no logic of its own"
+
+# A bench of the lane alone, which also checks the idle output that the top
+# does not read
+[[extra_bench]]
+top = "hsr_lane_tb"
+files = ["tb/hsr_model.sv", "tb/hsr_lane_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
