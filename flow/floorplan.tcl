@@ -39,7 +39,7 @@ if {[info exists utilization]} {
     set lane_master [[$block findInst [lindex $lane_instances 0]] getMaster]
     set lane_width [expr {double([$lane_master getWidth]) / $dbu}]
     set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
-    set die_height [snap [expr {2 * $lane_height + $lane_channel + 2 * $margin_y}] $grid_y]
+    set die_height [snap [expr {2 * $lane_height + $lane_channel + 2 * $margin_y + 2 * $lane_row_offset}] $grid_y]
     set die_width [snap [expr {$die_height * $aspect_ratio}] $grid_x]
 }
 set core [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]

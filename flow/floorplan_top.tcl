@@ -2,7 +2,7 @@
 
 set spine_west [expr {$margin_x + 2 * $lane_width + $lane_channel}]
 set spine_east [expr {$die_width - $spine_west}]
-set channel_south [expr {$margin_y + $lane_height}]
+set channel_south [expr {$margin_y + $lane_row_offset + $lane_height}]
 set channel_north [expr {$channel_south + $lane_channel}]
 
 proc macro_in {prefix} {
@@ -31,7 +31,7 @@ proc place_fixed {name x y orientation} {
 # West lanes keep the abstract's orientation, pins east. East lanes are
 # mirrored so that their pins face west, toward the spine.
 foreach {row names} $lane_rows {
-    set y [expr {$row eq "south" ? $margin_y : $channel_north}]
+    set y [expr {$row eq "south" ? $margin_y + $lane_row_offset : $channel_north}]
     lassign $names outer_west inner_west inner_east outer_east
     place_fixed $outer_west $margin_x $y R0
     place_fixed $inner_west [expr {$margin_x + $lane_width + $lane_channel}] $y R0

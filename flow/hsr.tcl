@@ -20,6 +20,13 @@ set outline_grid {1.728 2.16}
 set lane_instances {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7}
 set lane_channel 8.64
 
+# Strips north and south of the lane rows. They make the die taller, and at
+# 1.5 to 1 three times as much wider, all of it in the spine: with the
+# eight-beat ring the spine's logic grew by a quarter and its densest column
+# no longer routed (2,496 violations), so the strips give it that much more
+# area back.
+set lane_row_offset 8.64
+
 # Lanes by row and column from west to east, outer lanes at the die's edges
 set lane_rows {
     north {u_lane0 u_lane1 u_lane2 u_lane3}
