@@ -112,8 +112,8 @@ include scripts/checks.mk
 # The lock, design and bench checks of both levels, the lane through
 # placement and scan stitching with its floorplan check and both proofs, and
 # the early sign-off on the lane's placed design and the top's netlist.
-# Mutants join CI_CHECKS once the bench passes.
-CI_CHECKS ?= lock,design,bench
+
+CI_CHECKS ?= lock,design,bench,mutants
 
 ci-bench:
 	signoff run signoff/hsr_lane.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/ci/bench_hsr_lane
