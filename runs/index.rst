@@ -20,7 +20,7 @@ estimated from placement and ideal clocks.
      - DRC
      - cell area (um2)
      - cells
-   * - :doc:`r01_first_synthesis`
+   * - r01_first_synthesis
      - hsr_lane
      - synthesis
      - met by estimate
@@ -30,7 +30,7 @@ estimated from placement and ideal clocks.
      - n/a
      - 4,179
      - 28,694
-   * - :doc:`r01_first_synthesis`
+   * - r01_first_synthesis
      - hsr
      - synthesis
      - met by estimate
@@ -40,7 +40,7 @@ estimated from placement and ideal clocks.
      - n/a
      - 3,017
      - 20,237
-   * - :doc:`r02_first_placement`
+   * - r02_first_placement
      - hsr_lane
      - placement, scan stitched
      - +53.5
@@ -50,7 +50,7 @@ estimated from placement and ideal clocks.
      - not run
      - 4,179 (synthesized)
      - 30,386
-   * - :doc:`r02_first_placement`
+   * - r02_first_placement
      - hsr
      - placement, scan stitched
      - +59.9
@@ -60,11 +60,47 @@ estimated from placement and ideal clocks.
      - not run
      - 3,017 (synthesized)
      - 31,925
+   * - r04_first_routing (L6)
+     - hsr_lane
+     - GDS
+     - +42.8
+     - 0
+     - +13.2
+     - 1
+     - 0
+     - 4,785
+     - 30,848
+   * - r04_first_routing (T8)
+     - hsr
+     - detailed route
+     - +22.2 (global route)
+     - 
+     - +1.4
+     - 100
+     - 2,496
+     - 
+     - 59,228
+   * - r05_top_spine (T9)
+     - hsr
+     - GDS
+     - -108.3
+     - -5,588.5
+     - +12.2
+     - 45
+     - 0
+     - 74,602
+     - 65,819
+   * - r05_top_spine, sign-off
+     - hsr_lane
+     - full sign-off
+     - +49.9
+     - 0
+     - +12.9
+     - 
+     - 0
+     - 4,745
+     - 26,775 (synthesized)
 
-.. toctree::
-   :hidden:
-
-   r01_first_synthesis
-   r02_first_placement
-   r03_input_ring
-   r04_first_routing
+Records: r01_first_synthesis.rst, r02_first_placement.rst,
+r03_input_ring.rst, r04_first_routing.rst and r05_top_spine.rst. The
+figures that the sign-off command records are in signoff.csv.

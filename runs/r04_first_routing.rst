@@ -73,6 +73,7 @@ fast corner's memory derates. Excerpts of the router's logs are in
      - 
      - 278 to 11
      - 1,860
+     - 
      - violations on the west banks' pin edge
    * - T3
      - top
@@ -108,6 +109,7 @@ fast corner's memory derates. Excerpts of the router's logs are in
      - +1.4
      - 100
      - 2,496
+     - 59,228
      - the spine's densest column no longer routes
 
 Causes and fixes, in order:

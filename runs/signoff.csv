@@ -1,0 +1,17 @@
+name,figure,value
+hsr_lane,bench_tile_cycles,128
+hsr_lane,bench_tile_cycles_four_heavy,128
+hsr_lane,bench_tile_cycles_one_heavy,128
+hsr_lane,bench_tile_cycles_two_spans,128
+hsr_lane,cell_area_um2,4745.27
+hsr_lane,core_area_um2,7233.55
+hsr_lane,die_area_um2,7576.93
+hsr_lane,excepted_endpoints,0
+hsr_lane,exceptions,4
+hsr_lane,hold_slack_ns,0.012935
+hsr_lane,period_ns,0.943
+hsr_lane,power_mw,5.49766
+hsr_lane,setup_slack_ns,0.04991
+hsr_lane,synth_cells,26775
+hsr_lane,timed_endpoints,25352
+hsr_lane,wire_length_um,133410
