@@ -13,13 +13,12 @@ times, and the top `hsr` with ten SRAMs.
 ## Targets and results
 
 Figures come from the tree at commit `c52bec5` (the top's layout, run r05) and
-from its parent for the lane's sign-off (run r05, whose layout is run r04's L6).
+from the lane's full sign-off on that tree (its layout is run r04's L6).
 Runs are recorded in [runs/](runs/index.rst). **The design is not signed off.**
-The lane passes its full sign-off but for the mutants bar of the run that
-produced its figures; the top's layout misses setup and has not had a full
-sign-off run since the change that made it route.
+The lane gives SIGNOFF PASS. The top's layout misses setup and has not had a
+full sign-off run since the change that made it route.
 
-| target | specification | lane (`hsr_lane`) | top (`hsr`) | run |
+| target | specification | lane (`hsr_lane`): SIGNOFF PASS | top (`hsr`): open | run |
 |---|---|---|---|---|
 | setup at SS, 943 ps, 28 ps uncertainty, 5% OCV | slack >= 0 | +49.9 ps (sign-off) | **-108.3 ps**, TNS -5.59 ns (flow report, extracted) | r05 |
 | hold at FF, 8 ps uncertainty | slack >= 0 | +12.9 ps (sign-off) | +12.2 ps (flow report) | r05 |
@@ -29,11 +28,13 @@ sign-off run since the change that made it route.
 | lane utilization at start | 54% | 53.7% of a 60.48 x 125.28 um lane | | r04 |
 | top outline | 1.5 to 1 | | 421.632 x 280.800 um (1.5015) | r05 |
 | channels between lanes | at most 10 um | | 8.64 um | r05 |
-| static IR drop | 1% lane, 2% top | within 1% (sign-off) | 1.96% VDD, **2.24% VSS** on the previous top layout (T7); not run on r05 | r04 |
+| static IR drop | 1% lane, 2% top | 0.12% (sign-off) | 1.96% VDD, **2.24% VSS** on the previous top layout (T7); not run on r05 | r04 |
 | SLVT share / RVT share | <= 35% / >= 30% | 0% / 81.1% | 0% / 75.9% (own cells) | r05 |
 | leakage at TT | recorded | 9.2 uW | 29.3 uW own cells, 1,289 uW memories | r05 |
 | scan | 4 chains a lane, 4 on clk and 1 on aclk at the top | 4 chains flushed | 37 chains flushed (placed netlists) | own check |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30 and 19 of 20 with the lane bench | **24 of 30**, 17 of 20 | own runs |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 (sign-off) | **24 of 30**, 17 of 20 | own runs |
+| coverage | 90% of lines and branches | 99.4% and 99.2% (sign-off) | | r05 |
+| clock tree | built, balanced | 202 ps latency, 30 ps skew (sign-off) | | r05 |
 | DRC, LVS, routing | clean | clean (sign-off) | router clean; DRC and LVS not judged on r05 | r05 |
 
 Open items stand in [signoff/pending](signoff/pending) and in the table
