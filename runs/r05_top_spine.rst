@@ -42,6 +42,12 @@ The worst paths after routing (the flow's report on extracted wires)::
     u_lane3 -> u_collector.capture_data[19]                         -81.0
     scan_in[0] -> u_lane0                                           -79.5
 
+The sign-off command's timing run on this layout (``--only
+slack,electrical,clocks``, excerpt in ``runs/excerpts/top_timing_r05.txt``)
+gives -73.4 ps over 140 of 15,040 endpoints (3.0 ns in all) and -87.1 ps at
+7 scan outputs, hold met at FF, clocks passing, and 7 pins of one net over the
+slew limit (0.441 ns against 0.32 ns).
+
 The scan ports stand on the east edge at the central channel, so a west
 lane's chain crosses the whole die, about 290 um, after some 390 ps inside the
 lane (its clock tree included); in func mode they keep the specification's 30%

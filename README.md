@@ -20,8 +20,8 @@ full sign-off run since the change that made it route.
 
 | target | specification | lane (`hsr_lane`): SIGNOFF PASS | top (`hsr`): open | run |
 |---|---|---|---|---|
-| setup at SS, 943 ps, 28 ps uncertainty, 5% OCV | slack >= 0 | +49.9 ps (sign-off) | **-108.3 ps**, TNS -5.59 ns (flow report, extracted) | r05 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | +12.9 ps (sign-off) | +12.2 ps (flow report) | r05 |
+| setup at SS, 943 ps, 28 ps uncertainty, 5% OCV | slack >= 0 | +49.9 ps (sign-off) | **-73.4 ps** over 140 endpoints, **-87.1 ps** at 7 outputs (sign-off timing run; the flow's report said -108.3) | r05 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | +12.9 ps (sign-off) | +12.2 ps (flow report); sign-off hold passes | r05 |
 | throughput at eight spans per row | <= 128 cycles a tile | | 128.0; 128.0 at two spans per cycle | r03 |
 | list depth | 10 to 16 | 13 (26,500 cells at synthesis) | | r01 |
 | cells | lane about 26,000, top about 16,000 | 26,775 synthesized, 30,848 placed | 25,570 synthesized, 65,819 placed with buffers | r05 |
@@ -35,6 +35,7 @@ full sign-off run since the change that made it route.
 | mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 (sign-off) | **24 of 30**, 17 of 20 | own runs |
 | coverage | 90% of lines and branches | 99.4% and 99.2% (sign-off) | | r05 |
 | clock tree | built, balanced | 202 ps latency, 30 ps skew (sign-off) | | r05 |
+| slew, capacitance, clocks | Liberty's and the SDC's limits | pass (sign-off) | **7 pins over the slew limit**; clocks pass | r05 |
 | DRC, LVS, routing | clean | clean (sign-off) | router clean; DRC and LVS not judged on r05 | r05 |
 
 Open items stand in [signoff/pending](signoff/pending) and in the table
