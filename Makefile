@@ -5,6 +5,10 @@ include tools/tools.mk
 BUILD ?= build
 LEVELS := hsr_lane hsr
 RTL := $(sort $(wildcard rtl/*.sv))
+# The lane is synthesized from its own files, so a change at the top leaves
+# its layout standing.
+RTL_hsr_lane := $(filter rtl/hsr_lane%,$(RTL)) rtl/hsr_clock_gate.sv
+RTL_hsr := $(RTL)
 export FLOW_HOME
 
 # LIST_DEPTH empty keeps the RTL's default. A trial gives both it and a
@@ -42,13 +46,13 @@ RESETS_hsr_lane := rst_n
 RESETS_hsr := rst_n aresetn
 
 synth_environment = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
-	RTL_FILES="$(RTL)" SDC=constraints/$(1).func.sdc \
+	RTL_FILES="$(RTL_$(1))" SDC=constraints/$(1).func.sdc \
 	BLACKBOXES="$(BLACKBOXES_$(1))" RESETS="$(RESETS_$(1))" LIST_DEPTH="$(LIST_DEPTH)" \
 	STAGES_DIR=$(BUILD)/$(1)/synth_stages
 
 .PRECIOUS: $(BUILD)/%/synth.stamp $(BUILD)/%/synth.v
 $(BUILD)/%/synth.stamp: FORCE
-	$(call stamp,$(RTL) $(SDC_$*) /opt/signoff/sdc.tcl tools/synth.tcl,"$(SYNTH_VERSION)" LIST_DEPTH=$(LIST_DEPTH) RESETS="$(RESETS_$*)" BLACKBOXES="$(BLACKBOXES_$*)")
+	$(call stamp,$(RTL_$*) $(SDC_$*) /opt/signoff/sdc.tcl tools/synth.tcl,"$(SYNTH_VERSION)" LIST_DEPTH=$(LIST_DEPTH) RESETS="$(RESETS_$*)" BLACKBOXES="$(BLACKBOXES_$*)")
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	@echo "synthesis of $* in $(@D)"
@@ -66,10 +70,10 @@ cells: synth
 # top's own logic is small and holds the lane as a black box.
 .PRECIOUS: $(BUILD)/%/equivalence.stamp $(BUILD)/%/equivalence-placed.stamp
 $(BUILD)/%/equivalence.stamp: $(BUILD)/%/synth.v FORCE
-	$(call stamp,$(RTL) $< $(EQUIV_INPUTS),"$(EQUIV_VERSION)" LIST_DEPTH=$(LIST_DEPTH))
+	$(call stamp,$(RTL_$*) $< $(EQUIV_INPUTS),"$(EQUIV_VERSION)" LIST_DEPTH=$(LIST_DEPTH))
 
 $(BUILD)/%/equivalence-placed.stamp: $(BUILD)/%/5_scan_stitch.v FORCE
-	$(call stamp,$(RTL) $< $(EQUIV_INPUTS),"$(EQUIV_VERSION)" LIST_DEPTH=$(LIST_DEPTH))
+	$(call stamp,$(RTL_$*) $< $(EQUIV_INPUTS),"$(EQUIV_VERSION)" LIST_DEPTH=$(LIST_DEPTH))
 
 $(BUILD)/%/equivalence.pass: $(BUILD)/%/equivalence.stamp
 	@rm -f $@
