@@ -46,6 +46,15 @@ set_input_delay {*}$core -min 0 [get_ports res_ready]
 set_output_delay {*}$core -max 470 $result_outputs
 set_output_delay {*}$core -min 0 $result_outputs
 
+# Lane result words
+# The collector grants a lane only after its word has stood on the lane's
+# pins for a cycle, and captures it at the end of the word_ready cycle that
+# follows, so word_data and word_index have two cycles from the lane's result
+# register. An assertion in the collector checks this in every bench run.
+set lane_words [get_pins {u_lane*/word_data[*] u_lane*/word_index[*]}]
+set_multicycle_path 2 -setup -through $lane_words
+set_multicycle_path 1 -hold -through $lane_words
+
 # Configuration port
 set config [at_mean_arrival aclk]
 set axi_inputs [get_ports -filter "direction == input" s_axi_*]

@@ -106,6 +106,8 @@ module hsr (
     logic [23:0]   word_index;
     logic [1663:0] word_data;
     logic [7:0]    extra_pass;
+    logic [31:0]   lane_scan_in;
+    logic [31:0]   lane_scan_out;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [7:0]    lane_idle;
     logic [4:0]    top_scan_in;
@@ -261,8 +263,8 @@ module hsr (
         .rst_n             (lane_reset_n[0]),
         .scan_en           (scan_en),
         .test_mode         (test_mode),
-        .scan_in           (scan_in[3:0]),
-        .scan_out          (scan_out[3:0]),
+        .scan_in           (lane_scan_in[3:0]),
+        .scan_out          (lane_scan_out[3:0]),
         .tile_valid        (tile_valid[0]),
         .tile_ready        (tile_ready[0]),
         .tile_half         (tile_half[0]),
@@ -328,8 +330,8 @@ module hsr (
         .rst_n             (lane_reset_n[1]),
         .scan_en           (scan_en),
         .test_mode         (test_mode),
-        .scan_in           (scan_in[7:4]),
-        .scan_out          (scan_out[7:4]),
+        .scan_in           (lane_scan_in[7:4]),
+        .scan_out          (lane_scan_out[7:4]),
         .tile_valid        (tile_valid[1]),
         .tile_ready        (tile_ready[1]),
         .tile_half         (tile_half[1]),
@@ -395,8 +397,8 @@ module hsr (
         .rst_n             (lane_reset_n[2]),
         .scan_en           (scan_en),
         .test_mode         (test_mode),
-        .scan_in           (scan_in[11:8]),
-        .scan_out          (scan_out[11:8]),
+        .scan_in           (lane_scan_in[11:8]),
+        .scan_out          (lane_scan_out[11:8]),
         .tile_valid        (tile_valid[2]),
         .tile_ready        (tile_ready[2]),
         .tile_half         (tile_half[2]),
@@ -462,8 +464,8 @@ module hsr (
         .rst_n             (lane_reset_n[3]),
         .scan_en           (scan_en),
         .test_mode         (test_mode),
-        .scan_in           (scan_in[15:12]),
-        .scan_out          (scan_out[15:12]),
+        .scan_in           (lane_scan_in[15:12]),
+        .scan_out          (lane_scan_out[15:12]),
         .tile_valid        (tile_valid[3]),
         .tile_ready        (tile_ready[3]),
         .tile_half         (tile_half[3]),
@@ -529,8 +531,8 @@ module hsr (
         .rst_n             (lane_reset_n[4]),
         .scan_en           (scan_en),
         .test_mode         (test_mode),
-        .scan_in           (scan_in[19:16]),
-        .scan_out          (scan_out[19:16]),
+        .scan_in           (lane_scan_in[19:16]),
+        .scan_out          (lane_scan_out[19:16]),
         .tile_valid        (tile_valid[4]),
         .tile_ready        (tile_ready[4]),
         .tile_half         (tile_half[4]),
@@ -596,8 +598,8 @@ module hsr (
         .rst_n             (lane_reset_n[5]),
         .scan_en           (scan_en),
         .test_mode         (test_mode),
-        .scan_in           (scan_in[23:20]),
-        .scan_out          (scan_out[23:20]),
+        .scan_in           (lane_scan_in[23:20]),
+        .scan_out          (lane_scan_out[23:20]),
         .tile_valid        (tile_valid[5]),
         .tile_ready        (tile_ready[5]),
         .tile_half         (tile_half[5]),
@@ -663,8 +665,8 @@ module hsr (
         .rst_n             (lane_reset_n[6]),
         .scan_en           (scan_en),
         .test_mode         (test_mode),
-        .scan_in           (scan_in[27:24]),
-        .scan_out          (scan_out[27:24]),
+        .scan_in           (lane_scan_in[27:24]),
+        .scan_out          (lane_scan_out[27:24]),
         .tile_valid        (tile_valid[6]),
         .tile_ready        (tile_ready[6]),
         .tile_half         (tile_half[6]),
@@ -730,8 +732,8 @@ module hsr (
         .rst_n             (lane_reset_n[7]),
         .scan_en           (scan_en),
         .test_mode         (test_mode),
-        .scan_in           (scan_in[31:28]),
-        .scan_out          (scan_out[31:28]),
+        .scan_in           (lane_scan_in[31:28]),
+        .scan_out          (lane_scan_out[31:28]),
         .tile_valid        (tile_valid[7]),
         .tile_ready        (tile_ready[7]),
         .tile_half         (tile_half[7]),
@@ -864,6 +866,15 @@ module hsr (
     assign s_axi_bresp = 2'b00;
     assign s_axi_rresp = 2'b00;
     assign axi_unused = {s_axi_awprot, s_axi_arprot, s_axi_awaddr[1:0], s_axi_araddr[1:0]};
+
+    // Lane scan stages
+    // Each lane chain passes a register at its scan_in and scan_out pins, so
+    // that a west lane's chain does not cross the die to the east edge in one
+    // cycle. In functional mode the scan ports keep a budget of 30% of clk.
+    always_ff @(posedge clk) begin
+        lane_scan_in <= scan_in[31:0];
+        scan_out[31:0] <= lane_scan_out;
+    end
 
     // The top's own chains are stitched in the layout
     assign top_scan_in = scan_in[36:32];

@@ -62,8 +62,9 @@ module hsr_bank_writer #(
     logic        span_valid;
     logic        close_valid;
     logic [2:0]  token_entry;
-    logic [1:0]  token_index;
+    logic [31:0] token_select;
     logic [1:0]  token_row;
+    logic [3:0]  token_row_select;
     logic        token_half;
 
     logic [63:0] span;
@@ -144,21 +145,43 @@ module hsr_bank_writer #(
         end
     end
 
+    // The span and its row are selected one-hot in the write stage, so that
+    // no decoder sits ahead of the 32-to-1 span select or the row's count.
     always_ff @(posedge clk) begin
         token_entry <= pointer;
-        token_index <= pick_index;
         token_row <= row[5*pick_index + 3 +: 2];
         token_half <= write_half;
+        for (int e = 0; e < 8; e++) begin
+            for (int k = 0; k < 4; k++)
+                token_select[4*e + k] <= (pointer == e[2:0]) & pick[k];
+        end
+        for (int r = 0; r < 4; r++)
+            token_row_select[r] <= row[5*pick_index + 3 +: 2] == r[1:0];
+    end
+
+    // Token's span and row count
+    always_comb begin
+        span = 64'd0;
+        for (int e = 0; e < 32; e++)
+            span = span | (entry_data[64*e +: 64] & {64{token_select[e]}});
+        row_count = 7'd0;
+        for (int r = 0; r < 4; r++)
+            row_count = row_count | (count[r] & {7{token_row_select[r]}});
     end
 
     // Slot allocation
     // The n-th span of a local row goes to slot n mod 4 of the row's latest
     // block, and a new block is taken whenever n mod 4 is 0.
-    assign span = entry_data[64*{token_entry, token_index} +: 64];
-    assign row_count = count[token_row];
     assign new_block = row_count[1:0] == 2'd0;
     assign slot_found = ~new_block | ~next_block[4];
-    assign block = new_block ? next_block[3:0] : current_block[token_row];
+    always_comb begin
+        block = next_block[3:0];
+        if (!new_block) begin
+            block = 4'd0;
+            for (int r = 0; r < 4; r++)
+                block = block | (current_block[r] & {4{token_row_select[r]}});
+        end
+    end
 
     hsr_clock_gate u_allocate_gate (
         .clk         (clk),
@@ -178,10 +201,16 @@ module hsr_bank_writer #(
                 count[r] <= 7'd0;
             next_block <= 5'd0;
         end else if (slot_found) begin
-            count[token_row] <= row_count + 7'd1;
+            for (int r = 0; r < 4; r++) begin
+                if (token_row_select[r])
+                    count[r] <= row_count + 7'd1;
+            end
             if (new_block) begin
                 next_block <= next_block + 5'd1;
-                current_block[token_row] <= next_block[3:0];
+                for (int r = 0; r < 4; r++) begin
+                    if (token_row_select[r])
+                        current_block[r] <= next_block[3:0];
+                end
                 // A decoded write, because the mutants check's simulator
                 // misreads the shifted part-select that an indexed one becomes.
                 for (int b = 0; b < 16; b++) begin

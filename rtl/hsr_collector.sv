@@ -3,9 +3,11 @@
 // granted word is registered and written into the visibility buffer that its
 // half bit names, at ((local row x 8) + lane) x 2 + word. A buffer takes at
 // most eight words from each lane per fill, so a lane that runs ahead waits,
-// and it is full once all 64 words are written. A lane registers word_ready,
-// so it still shows the word it has just sent in the cycle after the
-// transfer; a lane is therefore not granted again for two cycles.
+// and it is full once all 64 words are written. Each lane's word_valid and
+// word_half are registered here first. A lane registers word_ready, so it
+// still shows the word it has just sent in the cycle after the transfer, and
+// its registered valid falls a cycle later still, so a lane is not granted
+// again for three cycles.
 
 module hsr_collector (
     input  logic          clk,
@@ -28,8 +30,11 @@ module hsr_collector (
 
     logic [3:0]   taken_words [2][8];
     logic [6:0]   written [2];
+    logic [7:0]   valid_seen;
+    logic [7:0]   half_seen;
     logic [7:0]   eligible;
     logic [7:0]   ready_before;
+    logic [7:0]   ready_earlier;
     logic [7:0]   grant;
     logic [2:0]   grant_lane;
     logic [2:0]   last_lane;
@@ -43,10 +48,19 @@ module hsr_collector (
     logic [207:0] lane_word;
     logic         capture_clk;
 
+    // Lane state, registered at the spine
+    always_ff @(posedge clk) begin
+        if (!reset_n)
+            valid_seen <= 8'h00;
+        else
+            valid_seen <= word_valid;
+        half_seen <= word_half;
+    end
+
     // Eligible lanes
     always_comb begin
         for (int l = 0; l < 8; l++)
-            eligible[l] = word_valid[l] & ~word_ready[l] & ~ready_before[l] & ~taken_words[word_half[l]][l][3];
+            eligible[l] = valid_seen[l] & ~word_ready[l] & ~ready_before[l] & ~ready_earlier[l] & ~taken_words[half_seen[l]][l][3];
     end
 
     // Round robin from the lane after the last grant
@@ -68,22 +82,26 @@ module hsr_collector (
         if (!reset_n) begin
             word_ready <= 8'h00;
             ready_before <= 8'h00;
+            ready_earlier <= 8'h00;
             last_lane <= 3'd7;
         end else begin
             word_ready <= grant;
             ready_before <= word_ready;
+            ready_earlier <= ready_before;
             if (granted)
                 last_lane <= grant_lane;
         end
     end
 
     // Words per lane and fill
+    // A word is counted in its word_ready cycle, a cycle after its grant,
+    // which is early enough because the lane is not eligible meanwhile.
     always_ff @(posedge clk) begin
         for (int h = 0; h < 2; h++) begin
             for (int l = 0; l < 8; l++) begin
                 if (!reset_n || buffer_release[h])
                     taken_words[h][l] <= 4'd0;
-                else if (grant[l] && word_half[l] == h[0])
+                else if (word_ready[l] && half_seen[l] == h[0])
                     taken_words[h][l] <= taken_words[h][l] + 4'd1;
             end
         end
@@ -100,6 +118,17 @@ module hsr_collector (
 
     assign lane_word = word_data[208*ready_lane +: 208];
 
+    // Multicycle paths into the capture register
+    // The constraints give a lane's word_data and word_index two cycles to
+    // reach the capture register. That holds because a lane is granted only
+    // once its valid has been seen a cycle, and not for three cycles after a
+    // grant, so its word has stood still for a cycle when word_ready is high.
+    for (genvar l = 0; l < 8; l++) begin : g_word_check
+        assert property (@(posedge clk) disable iff (!reset_n)
+            word_ready[l] |-> $stable(word_data[208*l +: 208]) && $stable(word_index[3*l +: 3]))
+        else $error("lane %0d word changed in the cycle before its capture", l);
+    end
+
     always_ff @(posedge clk) begin
         if (!reset_n)
             capture_valid <= 1'b0;
@@ -115,7 +144,7 @@ module hsr_collector (
     );
 
     always_ff @(posedge capture_clk) begin
-        capture_half <= word_half[ready_lane];
+        capture_half <= half_seen[ready_lane];
         capture_lane <= ready_lane;
         capture_index <= word_index[3*ready_lane +: 3];
         capture_data <= lane_word;
