@@ -88,9 +88,14 @@ set core_straps {
     M9 {-width 1.6 -spacing 1.0 -pitch 10.8 -offset 10.8}
 }
 set core_connects {M1 M2 {} M2 M7 {} M7 M8 {} M8 M9 0.114}
+# A bank is 8.4 um wide, so the core's M7 straps cross it once a net at most,
+# and its VSS drop was 2.24% against the top's 2% (run r04). Over the
+# memories, M7 straps stand four times as dense.
 set macro_grids {
-    lanes hsr_lane 0 {M6 M7 0.078}
-    memories {fakeregfile_128x64 fakeram7_64x256} 0 {M4 M7 {}}
+    lanes hsr_lane 0 {} {M6 M7 0.078}
+    memories {fakeregfile_128x64 fakeram7_64x256} 0
+        {M7 {-width 0.544 -spacing 0.128 -pitch 2.7 -offset 0.4}}
+        {M4 M7 {} M7 M8 {}}
 }
 
 # Supply bumps
@@ -108,11 +113,15 @@ set scan_enable_port scan_en
 set scan_clocks {clk {32 33 34 35} aclk {36}}
 set scan_row_height 2.16
 set scan_no_end {u_core_reset.* u_axi_reset.*}
+# The lanes' chains pass a plain register at each of their scan pins.
+set scan_stage_flops {lane_scan_in* scan_out*}
 set scan_out_buffer BUFx2_ASAP7_75t_R
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 
 # Placement
+# Registers placed beside their ports after global placement
+set pin_registers {lane_scan_in* scan_out*}
 set place_density 0.55
 
 # Clock tree

@@ -63,11 +63,14 @@ set scan_enable_port scan_en
 set scan_clocks {clk {0 1 2 3}}
 set scan_row_height 2.16
 set scan_no_end {}
+set scan_stage_flops {}
 set scan_out_buffer BUFx2_ASAP7_75t_R
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 
 # Placement
+# Registers placed beside their ports after global placement
+set pin_registers {}
 set place_density 0.62
 
 # Clock tree

@@ -26,8 +26,11 @@ foreach {lower upper cut_pitch} $core_connects {
 }
 
 # Macro grids
-foreach {name cells halo connects} $macro_grids {
+foreach {name cells halo straps connects} $macro_grids {
     define_pdn_grid -name $name -voltage_domains CORE -macro -cells $cells -halo $halo
+    foreach {layer options} $straps {
+        add_pdn_stripe -grid $name -layer $layer {*}$options
+    }
     foreach {lower upper cut_pitch} $connects {
         if {$cut_pitch eq ""} {
             add_pdn_connect -grid $name -layers [list $lower $upper]

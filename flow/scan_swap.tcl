@@ -11,12 +11,24 @@ set scan_enable [$block findNet $scan_enable_port]
 # Each plain rising-edge flip-flop becomes the scan flip-flop of the same
 # drive and Vt, under the same name. SDFH has only QN, so a DFFHQx4 gets an
 # inverter behind it. The asynchronous set/reset flip-flops of the reset
-# synchronizers have no scan twin and stay as they are.
+# synchronizers have no scan twin and stay as they are, and so do registers
+# that are stages of a chain themselves.
 set swapped 0
 set inverted 0
+set kept 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^DFFHQN?(x[1-4])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
+        continue
+    }
+    set stage 0
+    foreach pattern $scan_stage_flops {
+        if {[string match $pattern [$inst getName]]} {
+            set stage 1
+        }
+    }
+    if {$stage} {
+        incr kept
         continue
     }
     set scan_master [$db findMaster SDFH${drive}_ASAP7_75t_$vt]
@@ -52,9 +64,9 @@ foreach inst [$block getInsts] {
 global_connect
 
 set fp [open $build_dir/reports/scan_swap.rpt w]
-puts $fp "scan flip-flops $swapped, of them $inverted with an output inverter"
+puts $fp "scan flip-flops $swapped, of them $inverted with an output inverter; chain stages kept $kept"
 close $fp
-puts "scan flip-flops $swapped, of them $inverted with an output inverter"
+puts "scan flip-flops $swapped, of them $inverted with an output inverter; chain stages kept $kept"
 report_stage 3_scan_swap
 
 save_stage 3_scan_swap
