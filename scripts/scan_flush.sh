@@ -53,22 +53,27 @@ if [ -n "$lane_netlist" ]; then
         || fail "$lane_chain_report: lane chains are not 0 to 3"
     [ "$(echo "$chains" | awk '{print $1}' | tr '\n' ' ')" = "32 33 34 35 36 " ] \
         || fail "$chain_report: top chains are not 32 to 36"
+    # At the top each lane chain also passes a plain register at its scan_in
+    # and at its scan_out pin, which adds two stages and no inversion.
     chains=$(for lane in 0 1 2 3 4 5 6 7; do
-        echo "$lane_chains" | awk -v lane=$lane '{print 4 * lane + $1, $2}'
-    done; echo "$chains")
+        echo "$lane_chains" | awk -v lane=$lane '{print 4 * lane + $1, $2 + 2, $2 % 2}'
+    done; echo "$chains" | awk '{print $1, $2, $2 % 2}')
     top=1
 else
     [ "$(echo "$chains" | awk '{print $1}' | tr '\n' ' ')" = "0 1 2 3 " ] \
         || fail "$chain_report: lane chains are not 0 to 3"
+    chains=$(echo "$chains" | awk '{print $1, $2, $2 % 2}')
     top=0
 fi
 count=$(echo "$chains" | wc -l)
 lengths=$(echo "$chains" | sort -n | awk '{printf "%s%s", (NR > 1 ? ", " : ""), $2}')
+inversions=$(echo "$chains" | sort -n | awk '{printf "%s%s", (NR > 1 ? ", " : ""), $3}')
 cat > "$out_dir/scan_chains.sv" <<EOF
 package scan_chains;
     localparam bit TOP = $top;
     localparam int CHAINS = $count;
     localparam int LENGTH [CHAINS] = '{$lengths};
+    localparam bit INVERT [CHAINS] = '{$inversions};
 endpackage
 EOF
 

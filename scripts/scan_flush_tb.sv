@@ -85,7 +85,8 @@ module scan_flush_tb;
     // Shift
     // Inputs change and outputs are sampled at the falling edge. The value
     // seen in cycle n + length is the one driven in cycle n, inverted once per
-    // flip-flop, since each stage feeds QN to the next SI.
+    // scan flip-flop, since each feeds QN to the next SI. INVERT holds that
+    // parity.
     initial begin
         automatic int cycles = LONGEST + PATTERN + 2;
         for (int cycle = 0; cycle < cycles; cycle++) begin
@@ -100,7 +101,7 @@ module scan_flush_tb;
                         early++;
                     end
                 end else if (shifted < PATTERN) begin
-                    expected = pattern[chain][shifted] ^ LENGTH[chain][0];
+                    expected = pattern[chain][shifted] ^ INVERT[chain];
                     if (scan_out[chain] !== expected) begin
                         if (errors < 20)
                             $display("chain %0d: cycle %0d scan_out %b, expected %b (bit %0d of the pattern)",
