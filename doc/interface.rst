@@ -340,7 +340,11 @@ Scan and test
      - 37
      - chain outputs, numbered as ``scan_in``
 
-In functional operation ``scan_en`` and ``test_mode`` are 0.
+In functional operation ``scan_en`` and ``test_mode`` are 0. A lane's chain
+at the top passes one register after its ``scan_in`` pin and one before its
+``scan_out`` pin, so it is two stages longer than the lane's own chain, with
+the lane's inversion. The top's own chains and the lane's chains in the lane
+invert once per stage.
 
 Lane ports (``hsr_lane``)
 -------------------------

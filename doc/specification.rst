@@ -335,6 +335,19 @@ starts collecting that tile. Words of different lanes go to different
 addresses, so the order in which the arbiter takes them does not change the
 buffer's content.
 
+The far lanes' words cross about 250 um of the die, so the collector gives
+them two cycles. It registers each lane's ``word_valid`` and ``word_half`` at
+the spine and grants only a lane whose registered valid is high. The grant
+raises ``word_ready`` in the next cycle, and the word is captured at the end
+of that cycle. A lane is not granted again in the three cycles after a grant,
+because it sees ``word_ready`` a cycle late and its registered valid falls a
+cycle after that. A word on a lane's pins has therefore stood still for a cycle
+whenever ``word_ready`` is high, so ``word_data`` and ``word_index`` are
+constrained as two-cycle paths into the capture register. An assertion in the
+collector checks that the word did not change in the cycle before each
+capture, in every bench run. A lane's two words of a row are taken at most
+every four cycles, which is well within the row's own time.
+
 Visibility buffers
 ~~~~~~~~~~~~~~~~~~
 
@@ -415,6 +428,15 @@ has its own ``scan_in`` and ``scan_out`` pin, numbered as in the interface
 (Scan and test). Only the four synchronizer flip-flops are left off the
 chains. The chains within a level are balanced, and their lengths are planned
 from the first synthesis.
+
+At the top each lane chain runs from its ``scan_in`` pin through a plain
+register to the lane, and from the lane through another plain register to its
+``scan_out`` pin. The scan pins stand on the east edge, so without them a west
+lane's chain would cross the die in one cycle, which missed the functional
+mode's 30% budget on the scan pins by 87 ps (run r05). The two registers are
+chain stages themselves and are not swapped for scan flip-flops, so a lane
+chain at the top is two stages longer than in the lane and does not invert
+at them.
 
 
 Pipeline and throughput
@@ -893,7 +915,9 @@ Ports of the lane
 
 Every lane port is driven by a register or goes first into one, and so does the
 top's side of every lane wire. A path between a lane and the top is therefore
-one register, a wire and one register. The longest is from an outer lane of the
+one register, a wire and one register. The result words are the exception at
+the top: they pass the collector's 8-to-1 select into its capture register and
+have two cycles for it (Collector). The longest is from an outer lane of the
 north row to the collector at the spine's south end. It crosses the channel to
 the inner lane, about 60 um of that lane and the next channel, and then runs
 about 40 um into the spine and 130 um down it, some 250 um in all.
