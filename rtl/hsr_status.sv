@@ -22,8 +22,11 @@ module hsr_status (
 
     logic [7:0]  pass_q;
     logic [7:0]  drop_q;
+    logic [3:0]  pass_sum;
+    logic [3:0]  drop_sum;
     logic [3:0]  pass_count;
     logic [3:0]  drop_count;
+    logic [2:0]  span_count;
     logic        clear_seen;
     logic        clear_pulse;
     logic        tiles_clk;
@@ -43,11 +46,26 @@ module hsr_status (
     end
 
     always_comb begin
-        pass_count = 4'd0;
-        drop_count = 4'd0;
+        pass_sum = 4'd0;
+        drop_sum = 4'd0;
         for (int b = 0; b < 8; b++) begin
-            pass_count = pass_count + {3'b000, pass_q[b]};
-            drop_count = drop_count + {3'b000, drop_q[b]};
+            pass_sum = pass_sum + {3'b000, pass_q[b]};
+            drop_sum = drop_sum + {3'b000, drop_q[b]};
+        end
+    end
+
+    // Each cycle's counts are registered ahead of the 32-bit additions, which
+    // were the top's slowest own paths after routing (run r06). The counters
+    // therefore follow their events a cycle later.
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            pass_count <= 4'd0;
+            drop_count <= 4'd0;
+            span_count <= 3'd0;
+        end else begin
+            pass_count <= pass_sum;
+            drop_count <= drop_sum;
+            span_count <= spans_accepted;
         end
     end
 
@@ -68,7 +86,7 @@ module hsr_status (
 
     hsr_clock_gate u_spans_gate (
         .clk         (clk),
-        .enable      ((|spans_accepted) | ~reset_n),
+        .enable      ((|span_count) | ~reset_n),
         .test_enable (scan_en),
         .gated_clk   (spans_clk)
     );
@@ -77,12 +95,12 @@ module hsr_status (
         if (!reset_n)
             spans <= 32'd0;
         else
-            spans <= spans + {29'd0, spans_accepted};
+            spans <= spans + {29'd0, span_count};
     end
 
     hsr_clock_gate u_drops_gate (
         .clk         (clk),
-        .enable      ((|drop_q) | ~reset_n),
+        .enable      ((|drop_count) | ~reset_n),
         .test_enable (scan_en),
         .gated_clk   (drops_clk)
     );
@@ -96,7 +114,7 @@ module hsr_status (
 
     hsr_clock_gate u_passes_gate (
         .clk         (clk),
-        .enable      ((|pass_q) | ~reset_n),
+        .enable      ((|pass_count) | ~reset_n),
         .test_enable (scan_en),
         .gated_clk   (passes_clk)
     );
