@@ -113,11 +113,12 @@ endif
 include scripts/checks.mk
 
 # Continuous integration
-# The lock, design and bench checks of both levels, the lane through
+# The lock, design, bench, mutants and coverage checks of both levels
+# (coverage since RTL freeze), the lane through
 # placement and scan stitching with its floorplan check and both proofs, and
 # the early sign-off on the lane's placed design and the top's netlist.
 
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci-bench:
 	signoff run signoff/hsr_lane.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/ci/bench_hsr_lane

@@ -776,6 +776,24 @@ These sizes rest on the estimate of the lane's cell area. They are derived
 again from the first synthesis, which is recorded in runs/, and the outline
 is fixed at RTL freeze.
 
+Outlines at RTL freeze
+^^^^^^^^^^^^^^^^^^^^^^
+
+The RTL is frozen (see below), and the outlines follow from its synthesis. The
+lane synthesizes to 26,775 cells and 3,887 um\ :sup:`2` of cells. At 54% its
+core is 7,198 um\ :sup:`2`. At the planned 58 to 118 aspect ratio, with core
+margins of 0.864 um and 1.08 um and the outline on a grid of 1.728 by 2.16 um,
+the lane is 60.48 x 125.28 um (7,577 um\ :sup:`2`), and its core of 58.75 x
+123.12 um starts at 53.7%.
+
+The top's height holds the two lane rows, the 8.64 um channel between them,
+two strips of 8.64 um north and south of the rows for the spine's logic
+(run r05) and core margins of 2.16 um: 2 x 125.28 + 8.64 + 2 x 8.64 + 2 x
+2.16 = 280.80 um. At 1.5 to 1 the width is 421.20 um, which the 1.728 um grid
+makes 421.632 um (1.5015 to 1), so the die is 118,394 um\ :sup:`2`. Four lanes
+and two 8.64 um channels between outer and inner lanes leave a spine of
+158.98 um.
+
 Channels and feeders
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -971,11 +989,11 @@ Size
      - planned at
      - specification's limit
    * - lane
-     - 26,000 planned, 26,500 synthesized
+     - 26,000 planned, 26,775 synthesized at freeze
      - ``LIST_DEPTH`` = 13
      - 52,000
    * - top, own cells
-     - 16,000 planned, 25,570 synthesized
+     - 16,000 planned, 26,011 synthesized at freeze
      - ten memories, eight lanes
      - 32,000
    * - total placed
@@ -1025,3 +1043,17 @@ Planned figures
    * - static drop
      - within 1% and 2%
      - drop analysis per level
+
+RTL freeze
+----------
+
+The RTL is frozen from commit ``0d0c1d8`` on. Its last changes before freeze
+each came from a report of the top's layout: the registers on the lanes' scan
+chains at the top, the bank writers' one-hot selects, the collector's
+registered lane state with two cycles for result words (all from run r05's
+failing paths) and the status counts registered ahead of the counters (run
+r06). The outlines derived above (Outlines at RTL freeze) are fixed with it: a
+lane of 60.48 x 125.28 um and a die of 421.632 x 280.800 um. From here on a
+change to the RTL needs a reason from a report, a review or a failing test, and
+the coverage of every bench run together (90% of lines and of branches at each
+level) is checked on every landing.
