@@ -161,6 +161,13 @@ set routing_adjustments {M2 0.25 M3-M4 0.15 M5-M7 0}
 # which pads their inputs at FF by up to 25 ps more than sign-off asks.
 set routed_repair 1
 
+# ECO
+# The routed database gets one more round of repair on extracted wires, for
+# the slew misses and the setup endpoint that routing left in run r07.
+set routed_stage 9_eco
+set eco_slew_limit 288
+set eco_cell_delay 60
+
 # Finish
 set filler_cells {
     FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

@@ -100,6 +100,7 @@ set routing_adjustments {M2-M4 0.25 M5-M6 0.1}
 
 # Detailed route
 set routed_repair 1
+set routed_stage 8_route
 
 # Finish
 set filler_cells {

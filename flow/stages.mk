@@ -6,7 +6,7 @@
 .SECONDEXPANSION:
 .PRECIOUS: $(BUILD)/%/1_floorplan.odb $(BUILD)/%/2_pdn.odb $(BUILD)/%/3_scan_swap.odb \
 	$(BUILD)/%/4_place.odb $(BUILD)/%/5_scan_stitch.odb $(BUILD)/%/5_scan_stitch.def $(BUILD)/%/5_scan_stitch.v \
-	$(BUILD)/%/6_cts.odb $(BUILD)/%/7_grt.odb $(BUILD)/%/8_route.odb $(BUILD)/%/final.odb \
+	$(BUILD)/%/6_cts.odb $(BUILD)/%/7_grt.odb $(BUILD)/%/8_route.odb $(BUILD)/%/9_eco.odb $(BUILD)/%/final.odb \
 	$(BUILD)/%/final.def $(BUILD)/%/final.spef $(BUILD)/%/final.gds
 .PHONY: $(addprefix place-,$(LEVELS)) $(addprefix floorplan-check-,$(LEVELS)) views-hsr_lane
 .PHONY: $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) $(addprefix route-,$(LEVELS))
@@ -49,9 +49,15 @@ $(BUILD)/%/7_grt.odb: $(BUILD)/%/6_cts.odb flow/global_route.tcl $(stage_inputs)
 $(BUILD)/%/8_route.odb: $(BUILD)/%/7_grt.odb flow/route.tcl $(stage_inputs)
 	$(call layout_stage,8_route,route)
 
+# ECO on the routed top
+$(BUILD)/%/9_eco.odb: $(BUILD)/%/8_route.odb flow/eco.tcl $(stage_inputs)
+	$(call layout_stage,9_eco,eco)
+
 $(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef &: \
 	$(BUILD)/%/8_route.odb flow/finish.tcl $(stage_inputs)
 	$(call layout_stage,9_final,finish)
+
+$(BUILD)/hsr/final.odb: $(BUILD)/hsr/9_eco.odb
 
 # GDS
 # The DEF is streamed with the kit's layer map and every cell kept as an
