@@ -87,7 +87,10 @@ set core_straps {
     M8 {-width 1.6 -spacing 1.0 -pitch 10.8 -offset 10.8}
     M9 {-width 1.6 -spacing 1.0 -pitch 10.8 -offset 10.8}
 }
-set core_connects {M1 M2 {} M2 M7 {} M7 M8 {} M8 M9 0.114}
+# Every via stack that reaches M7 keeps its V6 cuts 78 nm apart, since the
+# default arrays put them 34 nm apart against the deck's 45 nm (49,485
+# V6.S.1-2-3 markers in run r06's sign-off).
+set core_connects {M1 M2 {} M2 M7 0.078 M7 M8 {} M8 M9 0.114}
 # A bank is 8.4 um wide, so the core's M7 straps cross it once a net at most,
 # and its VSS drop was 2.24% against the top's 2% (run r04). Over the
 # memories, M7 straps stand four times as dense.
@@ -95,7 +98,7 @@ set macro_grids {
     lanes hsr_lane 0 {} {M6 M7 0.078}
     memories {fakeregfile_128x64 fakeram7_64x256} 0
         {M7 {-width 0.544 -spacing 0.128 -pitch 2.7 -offset 0.4}}
-        {M4 M7 {} M7 M8 {}}
+        {M4 M7 0.078 M7 M8 {}}
 }
 
 # Supply bumps
