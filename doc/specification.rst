@@ -1047,7 +1047,11 @@ Planned figures
 RTL freeze
 ----------
 
-The RTL is frozen from commit ``0d0c1d8`` on. Its last changes before freeze
+The RTL is frozen from commit ``0d0c1d8`` on. Since then one change was made,
+for a failing test: the collector's two-cycle assertion, which fired at the
+first clock edge of the lane's gate-level runs from a state of all ones, is
+written from the grant a cycle earlier (no logic changed, and synthesis gives
+the same netlist). Its last changes before freeze
 each came from a report of the top's layout: the registers on the lanes' scan
 chains at the top, the bank writers' one-hot selects, the collector's
 registered lane state with two cycles for result words (all from run r05's

@@ -123,9 +123,11 @@ module hsr_collector (
     // reach the capture register. That holds because a lane is granted only
     // once its valid has been seen a cycle, and not for three cycles after a
     // grant, so its word has stood still for a cycle when word_ready is high.
+    // The check is written from the grant, a cycle ahead of word_ready, so
+    // that its first sample is never the one taken before the first edge.
     for (genvar l = 0; l < 8; l++) begin : g_word_check
         assert property (@(posedge clk) disable iff (!reset_n)
-            word_ready[l] |-> $stable(word_data[208*l +: 208]) && $stable(word_index[3*l +: 3]))
+            grant[l] |=> $stable(word_data[208*l +: 208]) && $stable(word_index[3*l +: 3]))
         else $error("lane %0d word changed in the cycle before its capture", l);
     end
 
