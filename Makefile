@@ -137,10 +137,15 @@ ci: ci-bench ci-flow ci-equivalence ci-early
 # Full sign-off
 # Every level is built to GDS, the lane first with its views, and each is
 # then judged, the lane before the top, whose check of levels reads the
-# lane's run.
+# lane's run. Each run records its figures in runs/signoff.csv. The project's
+# own checks run after them, whatever their verdicts, and any failure fails
+# the target.
 signoff: views-hsr_lane $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
-	signoff run signoff/hsr_lane.toml -j $(THREADS) --out $(BUILD)/signoff/hsr_lane
-	signoff run signoff/hsr.toml -j $(THREADS) --out $(BUILD)/signoff/hsr
+	@status=0; \
+	signoff run signoff/hsr_lane.toml -j $(THREADS) --record --out $(BUILD)/signoff/hsr_lane || status=1; \
+	signoff run signoff/hsr.toml -j $(THREADS) --record --out $(BUILD)/signoff/hsr || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # Layout of each level to GDS, and the lane's views for the top
 layout: views-hsr_lane gds-hsr
