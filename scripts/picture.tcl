@@ -9,5 +9,9 @@ foreach lef $::env(PICTURE_LEFS) {
     read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+
+# The supply straps cover the whole die, so they are left out of the picture
+# to show cells, blocks and signal wires.
+save_image -width $::env(PICTURE_WIDTH) -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} $::env(PICTURE_PNG)
 exit
