@@ -15,7 +15,7 @@ kit_lefs="$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef $FLOW_HOME/platf
 # netlist with parasitics estimated here.
 inputs() {
     local level=$1 corner=$2 names
-    names=$([ "$corner" = SS ] && echo "slow ss" || echo "fast ff")
+    names=$([ "$corner" = SS ] && echo "SS slow ss" || echo "FF fast ff")
     if [ -s "$build/signoff/$level/layout/final.v" ]; then
         for name in $names; do
             if [ -s "$build/signoff/$level/parasitics/$name.spef" ]; then
