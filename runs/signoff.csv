@@ -1,4 +1,22 @@
 name,figure,value
+hsr,bench_tile_cycles,128
+hsr,bench_tile_cycles_four_heavy,128
+hsr,bench_tile_cycles_one_heavy,128
+hsr,bench_tile_cycles_two_spans,128
+hsr,cell_area_um2,8571.35
+hsr,core_area_um2,115617
+hsr,die_area_um2,118394
+hsr,excepted_endpoints,442
+hsr,exceptions,10
+hsr,hold_slack_ns,0.011464
+hsr,max_delays_ns,2.829
+hsr,multicycles,3
+hsr,period_ns,0.943
+hsr,power_mw,84.5177
+hsr,setup_slack_ns,0.026537
+hsr,synth_cells,25993
+hsr,timed_endpoints,31850
+hsr,wire_length_um,1.02852e+06
 hsr_lane,bench_tile_cycles,128
 hsr_lane,bench_tile_cycles_four_heavy,128
 hsr_lane,bench_tile_cycles_one_heavy,128
@@ -10,7 +28,7 @@ hsr_lane,excepted_endpoints,0
 hsr_lane,exceptions,4
 hsr_lane,hold_slack_ns,0.012935
 hsr_lane,period_ns,0.943
-hsr_lane,power_mw,5.49766
+hsr_lane,power_mw,5.49763
 hsr_lane,setup_slack_ns,0.04991
 hsr_lane,synth_cells,26775
 hsr_lane,timed_endpoints,25352
