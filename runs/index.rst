@@ -101,6 +101,68 @@ estimated from placement and ideal clocks.
      - 4,745
      - 26,775 (synthesized)
 
+   * - r06_top_timing (T10)
+     - hsr
+     - GDS, sign-off timing
+     - +11.9 (sign-off)
+     - 0
+     - +11.9
+     - 6
+     - 49,485 V6 spacing markers (sign-off)
+     - 74,739
+     - 68,604
+   * - r06_top_timing (T11)
+     - hsr
+     - GDS, sign-off timing
+     - -39.6 (sign-off)
+     - -39.6
+     - met
+     - 
+     - not run
+     - 74,770
+     - 69,607
+   * - r06_top_timing (T11 with ECO)
+     - hsr
+     - ECO, GDS, sign-off timing
+     - +21.4 (sign-off)
+     - 0
+     - +10.6
+     - 
+     - not run
+     - 74,770
+     - 69,607
+   * - r08_top_signoff (T12)
+     - hsr
+     - GDS, full sign-off
+     - +26.5 (sign-off)
+     - 0
+     - +11.5
+     - 14
+     - 0 judged (sign-off)
+     - 74,768
+     - 68,923
+   * - r08_top_signoff (T13, r09)
+     - hsr
+     - routed, stopped by the ECO stage
+     - +11.9 (flow, after routing)
+     - 0
+     - +12.1
+     - 
+     - 315,776 M6 end-of-line markers in the grid
+     - 
+     - 
+   * - r08_top_signoff
+     - hsr_lane
+     - full sign-off (SIGNOFF PASS)
+     - +49.9
+     - 0
+     - +12.9
+     - 
+     - 0
+     - 4,745
+     - 30,848
+
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
-r03_input_ring.rst, r04_first_routing.rst and r05_top_spine.rst. The
-figures that the sign-off command records are in signoff.csv.
+r03_input_ring.rst, r04_first_routing.rst, r05_top_spine.rst,
+r06_top_timing.rst and r08_top_signoff.rst. The figures that the sign-off
+command records are in signoff.csv.
