@@ -28,7 +28,11 @@ the block's 28 ps of setup and 8 ps of hold uncertainty. An expected offset has
 to be agreed and added to the block's constraints as uncertainty.
 
 In scan shift both clocks run at 10 ns, and no chain crosses from one clock to
-the other.
+the other. A chain inverts once per scan flip-flop, since each passes its
+inverted output to the next. A lane's chain also passes one plain register
+after its ``scan_in`` pin and one before its ``scan_out`` pin at the top, which
+add two cycles and no inversion, so the tester takes chain lengths from the
+top's chain report, not the lane's.
 
 Resets
 ------
@@ -115,6 +119,11 @@ block's power mesh, and its supply pins ``VDD`` and ``VSS`` are on M9.
 
 The block's static drop analysis takes its supply from M9 at a regular bump
 pitch, and uses 2% of each rail at the top and 1% inside each lane, 3% in all.
+The analysis places 16 um bumps every 43.2 um on each net's M8 and M9 straps,
+VSS halfway between the VDD bumps, and leaves out a bump that would not lie
+wholly on its strap. The chip's bump plan must give the block at least these
+sources. The top's VSS drop is 2.27% at present, over its share (see the
+README).
 Any drop in the chip's grid above the block's M9 pins is outside that budget
 and is the chip's. The memories' power used in the analysis is given in the
 specification (Layers and power).

@@ -8,43 +8,50 @@ tile leave for shading dispatch as 128 beats of eight samples. The block is
 hardened in ASAP7 at 943 ps as two levels: the lane `hsr_lane`, placed eight
 times, and the top `hsr` with ten SRAMs.
 
-![The routed top, run r05](doc/images/hsr.png)
+![The routed top, run r08, without its supply straps](doc/images/hsr.png)
 
 ## Targets and results
 
-Figures come from the tree at commit `c52bec5` (the top's layout, run r05) and
-from the lane's full sign-off on that tree (its layout is run r04's L6).
-Runs are recorded in [runs/](runs/index.rst). **The design is not signed off.**
-The lane gives SIGNOFF PASS. The top's layout misses setup and has not had a
-full sign-off run since the change that made it route.
+Figures come from the tree at commit `6ca69a7`: the top's layout of run r08
+and the lane's layout, both judged by full sign-off runs
+(`runs/r08_top_signoff.rst`; excerpts in `runs/excerpts/signoff_r08.txt`).
+Runs are recorded in [runs/](runs/index.rst). **The design is not signed
+off.** The lane gives SIGNOFF PASS. The top passes every check but two: its
+VSS drop is 2.27% against its 2% share, and its mutants check catches 24 of
+30. RTL freeze is declared in the specification (RTL freeze), with the lane
+at 60.48 x 125.28 um and the die at 421.632 x 280.800 um.
 
 | target | specification | lane (`hsr_lane`): SIGNOFF PASS | top (`hsr`): open | run |
 |---|---|---|---|---|
-| setup at SS, 943 ps, 28 ps uncertainty, 5% OCV | slack >= 0 | +49.9 ps (sign-off) | **-73.4 ps** over 140 endpoints, **-87.1 ps** at 7 outputs (sign-off timing run; the flow's report said -108.3) | r05 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | +12.9 ps (sign-off) | +12.2 ps (flow report); sign-off hold passes | r05 |
-| throughput at eight spans per row | <= 128 cycles a tile | | 128.0; 128.0 at two spans per cycle | r03 |
-| list depth | 10 to 16 | 13 (26,500 cells at synthesis) | | r01 |
-| cells | lane about 26,000, top about 16,000 | 26,775 synthesized, 30,848 placed | 25,570 synthesized, 65,819 placed with buffers | r05 |
-| lane utilization at start | 54% | 53.7% of a 60.48 x 125.28 um lane | | r04 |
-| top outline | 1.5 to 1 | | 421.632 x 280.800 um (1.5015) | r05 |
-| channels between lanes | at most 10 um | | 8.64 um | r05 |
-| static IR drop | 1% lane, 2% top | 0.12% (sign-off) | 1.96% VDD, **2.24% VSS** on the previous top layout (T7); not run on r05 | r04 |
-| SLVT share / RVT share | <= 35% / >= 30% | 0% / 81.1% | 0% / 75.9% (own cells) | r05 |
-| leakage at TT | recorded | 9.2 uW | 29.3 uW own cells, 1,289 uW memories | r05 |
-| scan | 4 chains a lane, 4 on clk and 1 on aclk at the top | 4 chains flushed | 37 chains flushed (placed netlists) | own check |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 (sign-off) | **24 of 30**, 17 of 20 | own runs |
-| coverage | 90% of lines and branches | 99.4% and 99.2% (sign-off) | | r05 |
-| clock tree | built, balanced | 202 ps latency, 30 ps skew (sign-off) | | r05 |
-| slew, capacitance, clocks | Liberty's and the SDC's limits | pass (sign-off) | **7 pins over the slew limit**; clocks pass | r05 |
-| DRC, LVS, routing | clean | clean (sign-off) | router clean; DRC and LVS not judged on r05 | r05 |
+| setup at SS, 943 ps, 28 ps uncertainty, 5% OCV | slack >= 0 | +49.9 ps | +26.5 ps | r08 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | +12.9 ps | +11.5 ps | r08 |
+| flat timing across the levels (own script) | slack >= 0 | | setup +31.8 ps at SS, hold +10.5 ps at FF | r08 |
+| throughput at eight spans per row | <= 128 cycles a tile | | 128.0; 128.0 at two spans per cycle and with one or four heavy lanes | r08 |
+| list depth | 10 to 16 | 13 | | r01 |
+| cells | lane about 26,000, top about 16,000 (limits 52,000 and 32,000) | 26,775 synthesized, 30,848 placed | 25,993 synthesized, 68,923 placed with buffers | r08 |
+| lane utilization at start | 54% | 53.7% of a 60.48 x 125.28 um lane | | r08 |
+| top outline | 1.5 to 1 | | 421.632 x 280.800 um (1.5015) | r08 |
+| channels between lanes | at most 10 um | | 8.64 um, no cells | r08 |
+| static IR drop | 1% lane, 2% top (3% per rail) | 0.12% | VDD 1.52%, **VSS 2.27%** | r08 |
+| SLVT share / RVT share | <= 35% / >= 30% | 0% / 81.1% | 0% / 85.6% (own cells) | r08 |
+| leakage at TT | recorded | 9.2 uW | 21.1 uW own cells, 1,289 uW memories | r08 |
+| scan | 4 chains a lane, 4 on clk and 1 on aclk at the top | 4 chains flushed | 37 chains flushed | r08 |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | **24 of 30**, 17 of 20 | r08 |
+| coverage | 90% of lines and branches | 99.4% and 99.2% | 99.7% and 99.0% | r08 |
+| clock tree (sign-off) | built, registers on port paths within 30 ps | 202 ps latency, 30 ps skew | 41 ps skew, 23 ps port skew | r08 |
+| slew, capacitance, clocks | Liberty's and the SDC's limits | pass | pass | r08 |
+| DRC, LVS, routing | clean | clean | clean | r08 |
 
 Open items stand in [signoff/pending](signoff/pending) and in the table
-above in bold: the top's setup on the paths that cross its die (the west
-lanes' scan outputs, a bank writer's span select and the far lanes' result
-words), the top's VSS drop at the banks, the top's mutants, and a full
-sign-off of the top. Leakage recovery was not needed, since both levels
-already have over 75% RVT and no SLVT, so a before-and-after pair of
-leakage figures does not exist. RTL freeze has not been declared.
+above in bold. The top's VSS drop misses its share at a hold buffer before
+a bank's pins: every rail-to-M7 via stack has a single V5 cut, and the V6
+cut pitch that the DRC deck needs thinned the stack's lower cuts. Five of the
+top's six surviving mutants change no output, but the check's proof does not
+finish on the whole top; the sixth changes only latency, which no bench run
+bounds yet. Leakage recovery was not needed, since both levels have no SLVT
+and over 80% RVT, so the before and after figures are the same database.
+Memory paths, power and drop rest on the macros' typical-only views and are
+estimates.
 
 ## Building
 
@@ -59,10 +66,10 @@ level off. The test command is `make test`.
 | `make test` | every testbench run in the simulator (the test command) |
 | `make synth` | synthesis of both levels |
 | `make place-hsr` | both levels through placement and scan stitching |
-| `make signoff` | both levels from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS (the top's ECO stage included), then the sign-off command, which records its figures, and the project's own checks |
 | `make ci` | what `.ci/run` checks on every landing |
 | `make pictures` | the layout pictures in `doc/images/` |
-| `make scan-flush-hsr vt-mix leakage flat-timing physical-targets` | the project's own checks |
+| `make own-checks` | the project's own checks: scan flush, four-state reset check, flat timing, Vt mix, leakage, physical targets |
 
 Build products go to `build/`, which is never committed.
 
