@@ -151,6 +151,16 @@ estimated from placement and ideal clocks.
      - 315,776 M6 end-of-line markers in the grid
      - 
      - 
+   * - r08_top_signoff (T14, r10)
+     - hsr
+     - detailed route, stopped
+     - -184 (flow, after routing)
+     - -708
+     - +12.2
+     - 39
+     - 1 after routing
+     - 
+     - 
    * - r08_top_signoff
      - hsr_lane
      - full sign-off (SIGNOFF PASS)

@@ -63,8 +63,11 @@ has a single V5 cut, and the 78 nm pitch took its V2, V3 and V4 cuts from 15,
 10 and 9 to 7 each (counted on the grid of both runs). Run r09 kept the
 default pitch and split only the V6 cuts at 78 nm: its grid carried 315,776
 M6 end-of-line markers, which the ECO stage's router check refused, and the
-run was abandoned. Straps twice as dense on M7 over the spine are the next
-step. The worst point is a hold buffer at ``u_bank5``'s pins, between two VSS
+run was abandoned. Run r10 put the core's M7 straps every 5.4 um instead of
+10.8 um, which doubles the stacks: global route then left 39 overflows (14 in
+r08), and after detailed routing setup was -184 ps (-708 ps in all) on wires
+that went round, so that run was stopped too. The next step is denser M7
+straps over the spine's cell rows only, or stacks with more V5 cuts. The worst point is a hold buffer at ``u_bank5``'s pins, between two VSS
 bumps. The lane's 0.12% comes on top, so the block stays under the
 specification's 3% per rail, but the top misses its 2% share.
 
