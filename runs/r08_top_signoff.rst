@@ -81,6 +81,14 @@ mix (lane 0% SLVT and 81.1% RVT, top 0% and 85.6%), leakage at TT (lane
 (lane utilization 53.7%, channels 8.64 um with no cells, clock trees) and flat
 timing across the hierarchy at SS and FF.
 
+Memory paths (the design review's finding 14), from the sign-off timing of
+run r08, with the memories' typical views scaled to each corner: the worst
+setup through a memory is +41.4 ps at SS, from ``u_bank3``'s read data into
+``u_lane3``, and the worst hold is +37.8 ps at FF, into ``u_bank0``'s write
+enable. Both are estimates. The floorplan check of halos, keep-outs and
+channels (finding 15) runs in CI and passes on the lane, and the top's
+channels are 8.64 um with no cells.
+
 Clock trees by the project's script, over every register, at SS: the lane's
 ``clk`` 208.6 ps mean insertion with 31.2 ps of skew; the top's ``clk``
 436.1 ps mean with 211.5 ps from the earliest to the latest register, and
