@@ -141,18 +141,31 @@ check pin_layers [expr {![llength $high_pins]}] "[llength $high_pins] signal pin
 # Scan chains
 # Each chain is traced back from its scan_out port along SI. Every scan
 # flip-flop must be on exactly one chain of its own clock.
+# The settings' scan_stage_flops are plain registers that are chain stages
+# themselves.
 set scan_flops {}
 set plain_flops 0
+set stage_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
         dict set scan_flops [$inst getName] $inst
     } elseif {[regexp {^DFFH} $master]} {
-        incr plain_flops
+        set stage 0
+        foreach pattern $scan_stage_flops {
+            if {[string match $pattern [$inst getName]]} {
+                set stage 1
+            }
+        }
+        if {$stage} {
+            incr stage_flops
+        } else {
+            incr plain_flops
+        }
     }
 }
 check scan_swap [expr {$plain_flops == 0 && [dict size $scan_flops] > 0}] \
-    "[dict size $scan_flops] scan flip-flops, $plain_flops plain rising-edge flip-flops left"
+    "[dict size $scan_flops] scan flip-flops, $stage_flops chain stage registers, $plain_flops other plain rising-edge flip-flops left"
 
 set on_chain {}
 set chain_lengths {}
