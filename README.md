@@ -46,9 +46,10 @@ Open items stand in [signoff/pending](signoff/pending) and in the table
 above in bold. The top's VSS drop misses its share at a hold buffer before
 a bank's pins: every rail-to-M7 via stack has a single V5 cut, and the V6
 cut pitch that the DRC deck needs thinned the stack's lower cuts. Five of the
-top's six surviving mutants change no output, but the check's proof does not
-finish on the whole top; the sixth changes only latency, which no bench run
-bounds yet. Leakage recovery was not needed, since both levels have no SLVT
+top's six surviving mutants are of the kinds that the check's own proof
+would set aside (clock-gate enables held on, a result bit that is always 0,
+reads while idle), but that proof does not finish on the whole top; the sixth
+changes only latency, which no bench run bounds yet. Leakage recovery was not needed, since both levels have no SLVT
 and over 80% RVT, so the before and after figures are the same database.
 Memory paths, power and drop rest on the macros' typical-only views and are
 estimates.
