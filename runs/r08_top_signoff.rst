@@ -55,8 +55,8 @@ Sign-off of both levels (``signoff run ... --record``; excerpt in
 
 The top's first full run failed levels as well, because it had started while
 the lane's run was emptying its folder. ``--only levels`` afterwards passed,
-and a second full run of the top, with the open items listed, repeats the
-verdict on the same layout (see below).
+and a second full run of the top on the same layout, with the open items
+listed, gave SIGNOFF OPEN: 27 checks pass, and ir and mutants are open.
 
 The VSS drop rose from 1.87% on run r07 to 2.27% here. Each rail-to-M7 stack
 has a single V5 cut, and the 78 nm pitch took its V2, V3 and V4 cuts from 15,

@@ -12,7 +12,7 @@ hsr,hold_slack_ns,0.011464
 hsr,max_delays_ns,2.829
 hsr,multicycles,3
 hsr,period_ns,0.943
-hsr,power_mw,84.5177
+hsr,power_mw,128.499
 hsr,setup_slack_ns,0.026537
 hsr,synth_cells,25993
 hsr,timed_endpoints,31850

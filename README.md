@@ -16,9 +16,9 @@ Figures come from the tree at commit `6ca69a7`: the top's layout of run r08
 and the lane's layout, both judged by full sign-off runs
 (`runs/r08_top_signoff.rst`; excerpts in `runs/excerpts/signoff_r08.txt`).
 Runs are recorded in [runs/](runs/index.rst). **The design is not signed
-off.** The lane gives SIGNOFF PASS. The top passes every check but two: its
-VSS drop is 2.27% against its 2% share, and its mutants check catches 24 of
-30. RTL freeze is declared in the specification (RTL freeze), with the lane
+off.** The lane gives SIGNOFF PASS. The top gives SIGNOFF OPEN: it passes 27
+checks, and the two that are open are its VSS drop, 2.27% against its 2%
+share, and its mutants check, which catches 24 of 30. RTL freeze is declared in the specification (RTL freeze), with the lane
 at 60.48 x 125.28 um and the die at 421.632 x 280.800 um.
 
 | target | specification | lane (`hsr_lane`): SIGNOFF PASS | top (`hsr`): open | run |
