@@ -225,8 +225,19 @@ proc balance_clock {clock reference buffer_cell {limit 20}} {
             break
         }
         set before [register_clock_mean $clock]
+
+        # Each delay buffer stands beside the loads of the port's net, so the
+        # port keeps the long wire and every buffer adds only its own delay.
+        # Left at the port, in the channel's blockage, the buffers of run r08
+        # were measured there and put aclk 190 ps behind clk once legalized.
+        set net [[ord::get_db_block] findNet [get_name [get_nets -of_objects [get_ports $port]]]]
+        set load [lindex [lmap iterm [$net getITerms] {$iterm getInst}] 0]
+        lassign [$load getLocation] x y
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
         insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [get_ports $port]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name ${clock}_delay -net_name ${clock}_delay
+        detailed_placement
         estimate_parasitics -placement
         set step [expr {[register_clock_mean $clock] - $before}]
     }

@@ -68,11 +68,13 @@ repair_timing -setup -setup_margin $setup_margin
 
 # Typical-only macros take their derates by role, and one session holds one
 # set. Hold is repaired with those of the fast corner, setup with the slow.
-set ::SIGNOFF_ROLE fast
-read_constraints
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-unset ::SIGNOFF_ROLE
-read_constraints
+if {$cts_hold_repair} {
+    set ::SIGNOFF_ROLE fast
+    read_constraints
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    unset ::SIGNOFF_ROLE
+    read_constraints
+}
 detailed_placement
 check_placement -verbose
 

@@ -21,6 +21,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Hold cells take rows from cells on setup paths, so setup is repaired again,
+# keeping every buffer in place.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion.rpt
 

@@ -148,16 +148,32 @@ set cts_delay_buffer BUFx4_ASAP7_75t_L
 # Repair
 # Memory inputs need about 50 ps of hold at every corner, so hold repair
 # may add up to a few buffers an input in the sparse zones before their pins.
+# Hold is repaired once, on global routes, where the clock tree's arrivals
+# are near their routed values. Repaired after the tree as well, on placed
+# wires, it padded 5,465 ends that the routes then left with 30 to 90 ps to
+# spare, and the 12 ps margin padded every end below it (11,703 hold buffers
+# in run r08, for a routed hold slack of 12.1 ps against 11.5 at sign-off).
+# A margin of 6 ps covers the 1.6 ps by which flat timing read hold worse
+# than the routed stage in that run. Hold repair on global routes sees the
+# memories with the slow corner's derates, as repair after routing does (see
+# Detailed route): with the fast corner's, run r12 left 32 ps of hold misses
+# at the memories for routing's repair, whose new buffers then left shorts.
 set setup_margin 10
-set hold_margin 12
+set hold_margin 6
 set hold_buffer_percent 20
+set cts_hold_repair 0
+# Cures of crosstalk are left out, since no limit asks for them.
+set noise_repair 0
 
 # Global route
 # Wires crossing the memory columns and the lanes have M6 and M7 alone, and
 # these layers hold few pins, so they keep more of their tracks. M3 and M4
 # lose tracks at every M7 strap to the supply vias from the rails, which the
-# router already counts as blocked, so they are eased less.
-set routing_adjustments {M2 0.25 M3-M4 0.15 M5-M7 0}
+# router already counts as blocked, so they are eased less. M6 keeps a tenth
+# in hand: with none, the result words crossing the west bank column left
+# 40 shorts on M6 over the banks' pin edge in run r12, among the supply vias
+# that join the banks' M4 pins to M7.
+set routing_adjustments {M2 0.25 M3-M4 0.15 M5 0 M6 0.1 M7 0}
 
 # Detailed route
 # Repair after routing sees the memories with the slow corner's derates,

@@ -93,6 +93,8 @@ set cts_delay_buffer BUFx4_ASAP7_75t_L
 set setup_margin 10
 set hold_margin 12
 set hold_buffer_percent 20
+set cts_hold_repair 1
+set noise_repair 1
 
 # Global route
 # M5 and M6 hold no cell pins, so they keep more of their tracks.

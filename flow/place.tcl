@@ -5,6 +5,7 @@ source [file dirname [info script]]/common.tcl
 load_stage 3_scan_swap
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+stage_hook repair_settings
 
 # The scan enable gets its own tree by location once the chains are stitched
 set_dont_touch [get_nets $scan_enable_port]
