@@ -110,11 +110,29 @@ foreach x_low [list [expr {$margin_x + $lane_width}] [expr {$spine_east + $lane_
 }
 
 # Pins
+# A pin's shape is centred on its track, so each zone stops a track pitch of
+# its widest layer short of its ends. A pin on the last track would otherwise
+# reach half its width beyond the spine or the central channel.
+set tech [ord::get_db_tech]
 foreach {edge patterns} $pin_groups {
     switch $edge {
-        top - bottom { set span "$spine_west-$spine_east" }
-        left - right { set span "$channel_south-$channel_north" }
+        top - bottom {
+            set low $spine_west
+            set high $spine_east
+            set layers $vertical_pin_layers
+        }
+        left - right {
+            set low $channel_south
+            set high $channel_north
+            set layers $horizontal_pin_layers
+        }
     }
+    set end_margin 0.0
+    foreach layer $layers {
+        set pitch [expr {double([[$tech findLayer $layer] getPitch]) / [$tech getDbUnitsPerMicron]}]
+        set end_margin [expr {max($end_margin, $pitch)}]
+    }
+    set span "[expr {$low + $end_margin}]-[expr {$high - $end_margin}]"
     set_io_pin_constraint -pin_names [get_ports $patterns] -region $edge:$span
 }
 place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers
