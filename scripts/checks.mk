@@ -5,7 +5,7 @@
 
 CHECKS_DIR = $(BUILD)/checks
 .PHONY: $(addprefix scan-flush-,$(LEVELS)) reset-x-check reset-x-check-rtl reset-x-check-netlist
-.PHONY: flat-timing vt-mix leakage physical-targets own-checks
+.PHONY: flat-timing vt-mix leakage physical-targets own-checks cell-kinds
 .PHONY: $(addprefix vt-mix-,$(LEVELS)) $(addprefix leakage-,$(LEVELS))
 
 own-checks: $(addprefix scan-flush-,$(LEVELS)) reset-x-check flat-timing vt-mix leakage physical-targets
@@ -87,3 +87,8 @@ physical-targets:
 			$(router_check) $(CHECKS_DIR)/clocks_hsr_$$corner.log scripts/physical_targets.tcl || failed=1; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "physical targets PASS"; else echo "physical targets FAIL"; exit 1; fi
+
+# Cells by the step that added them, a report for the run records
+cell-kinds:
+	@$(foreach level,$(LEVELS),CHECK_LEVEL=$(level) CHECK_DB=$(DB_$(level)) \
+		$(router_check) $(CHECKS_DIR)/cell_kinds_$(level).log scripts/cell_kinds.tcl && ) true

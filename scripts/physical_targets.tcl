@@ -157,6 +157,7 @@ if {$part eq "clocks"} {
     if {$max_skew eq "" && $max_insertion eq ""} {
         say "  no bound set for skew or insertion"
     }
+    set means {}
     foreach clock [get_clocks *] {
         set name [get_name $clock]
         set arrivals {}
@@ -185,13 +186,61 @@ if {$part eq "clocks"} {
         if {$max_insertion ne "" && $high > $max_insertion} {
             check_failed [format "%s insertion %.1f ps is above %s ps" $name $high $max_insertion]
         }
+        dict set means $name $mean
     }
+
+    # Local skew: capture less launch arrival on the worst setup path into
+    # every register, by the pair of clocks that the path joins
+    set skews {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        # Paths from or to ports have no register at that end
+        if {[catch {get_cells -of_objects [get_property $path startpoint]} launch_cell]
+            || [catch {get_cells -of_objects [get_property $path endpoint]} capture_cell]} {
+            continue
+        }
+        set launch_pin [get_pins -quiet -of_objects $launch_cell -filter "is_register_clock"]
+        set capture_pin [get_pins -quiet -of_objects $capture_cell -filter "is_register_clock"]
+        if {[llength $launch_pin] != 1 || [llength $capture_pin] != 1} {
+            continue
+        }
+        set pair "[get_name [get_property $path startpoint_clock]]>[get_name [get_property $path endpoint_clock]]"
+        dict lappend skews $pair [expr {[get_property $capture_pin arrival_max_rise] - [get_property $launch_pin arrival_max_rise]}]
+    }
+    dict for {pair values} $skews {
+        set values [lsort -real $values]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        say [format "  local skew %-9s %6d paths  min %6.1f mean %6.1f max %6.1f ps" \
+            $pair [llength $values] [lindex $values 0] $mean [lindex $values end]]
+    }
+
+    # Each level's register insertion goes to CHECK_WORK, so that the top
+    # can add a lane's own insertion to the arrival at the lane's clock pin.
+    set record $::env(CHECK_WORK)/${level}_$corner.insertion
+    file mkdir $::env(CHECK_WORK)
+    set fp [open $record w]
+    puts $fp $means
+    close $fp
 
     # The top's clock at the lanes' pins, where each lane's own tree starts
     set lane_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $lane_master" *] -filter "name == clk"]
     if {[llength $lane_pins]} {
         set arrivals [lsort -real [lmap pin $lane_pins {get_property $pin arrival_max_rise}]]
         say [format "  clk at %d lane pins  min %6.1f max %6.1f ps" [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
+        set lane_record $::env(CHECK_WORK)/${lane_master}_$corner.insertion
+        if {![file exists $lane_record]} {
+            check_failed "no insertion of the lane at $corner in $lane_record"
+            report_verdict
+        }
+        set fp [open $lane_record]
+        set lane_mean [dict get [read $fp] clk]
+        close $fp
+        set top_mean [dict get $means clk]
+        foreach pin $lane_pins {
+            set register_mean [expr {[get_property $pin arrival_max_rise] + $lane_mean}]
+            say [format "  %-8s lane registers at %6.1f ps (pin %6.1f + lane %6.1f), %+6.1f ps from the top's mean" \
+                [get_name [get_cells -of_objects $pin]] $register_mean [get_property $pin arrival_max_rise] $lane_mean \
+                [expr {$register_mean - $top_mean}]]
+        }
     }
     report_verdict
 }

@@ -1,0 +1,62 @@
+# Cells of one level's database by the step that added them, told apart by
+# the names that each step gives its cells
+
+source [file join [file dirname [info script]] checks_common.tcl]
+
+set level $::env(CHECK_LEVEL)
+set database $::env(CHECK_DB)
+require_file $database "$level database"
+read_db $database
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# First match wins. Cells that match none came from synthesis.
+set kinds {
+    {^clkbuf_|^clkload}       "clock tree"
+    {_delay[0-9]*$}           "clock root delay"
+    {_clock_buffer$}          "memory clock buffers"
+    {^port_buffer|^input[0-9]|^output[0-9]} "port buffers"
+    {^hold[0-9]}              "hold buffers"
+    {^load_slew[0-9]}         "slew and load buffers"
+    {^max_length[0-9]|^wire[0-9]} "wire length buffers"
+    {^rebuffer[0-9]|^split[0-9]|^clone[0-9]} "setup buffers and copies"
+    {^scan_}                  "scan enable buffers"
+}
+set count {}
+set area {}
+set other 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![counted_cell $master]} {
+        continue
+    }
+    set kind ""
+    if {[string match TIE* [$master getName]]} {
+        set kind "tie cells"
+    } else {
+        foreach {pattern label} $kinds {
+            if {[regexp $pattern [$inst getName]]} {
+                set kind $label
+                break
+            }
+        }
+    }
+    if {$kind eq ""} {
+        set kind "synthesized logic and registers"
+    }
+    dict incr count $kind
+    dict set area $kind [expr {[dict exists $area $kind] ? [dict get $area $kind] : 0.0}]
+    dict set area $kind [expr {[dict get $area $kind] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+say "$level cells by kind: $database"
+set total 0
+foreach kind [lsort [dict keys $count]] {
+    say [format "  %-34s %7d  %9.1f um2" $kind [dict get $count $kind] [dict get $area $kind]]
+    incr total [dict get $count $kind]
+}
+say [format "  %-34s %7d" total $total]
+if {!$total} {
+    check_failed "no cells counted"
+}
+report_verdict
