@@ -118,12 +118,13 @@ layers over the whole outline, so the chip routes around it. M8 and M9 carry onl
 block's power mesh, and its supply pins ``VDD`` and ``VSS`` are on M9.
 
 The block's static drop analysis takes its supply from M9 at a regular bump
-pitch, and uses 2% of each rail at the top and 1% inside each lane, 3% in all.
-The analysis places 16 um bumps every 43.2 um on each net's M8 and M9 straps,
-VSS halfway between the VDD bumps, and leaves out a bump that would not lie
-wholly on its strap. The chip's bump plan must give the block at least these
-sources. The top's VSS drop is 2.27% at present, over its share (see the
-README).
+pitch, and uses 2.5% of each rail at the top and 0.5% inside each lane, 3% in
+all. The lane's share was set from its measured 0.12% at RTL freeze
+(specification, Layers and power). The analysis places 16 um bumps every
+43.2 um on each net's M8 and M9 straps, VSS halfway between the VDD bumps, and
+leaves out a bump that would not lie wholly on its strap. The chip's bump plan
+must give the block at least these sources. The README gives the measured
+drop of each level.
 Any drop in the chip's grid above the block's M9 pins is outside that budget
 and is the chip's. The memories' power used in the analysis is given in the
 specification (Layers and power).

@@ -876,8 +876,12 @@ M8 and M9 carry only power. Bumps on M9 at a regular pitch are the sources for
 the static drop analysis.
 
 The limit of 3% static drop per rail is shared between the levels, because
-their drops add. The top may lose 2% from the bumps to the lanes' supply pins,
-and a lane 1% from its pins to its cells. For the analysis each span bank draws 1.5 mW and each
+their drops add. The top may lose 2.5% from the bumps to the lanes' supply
+pins, and a lane 0.5% from its pins to its cells. The first split was 2% and
+1%. At RTL freeze the signed-off lane measured 0.12% (the lane's sign-off on
+its final layout, recorded in runs/signoff.csv), so the lane's share was cut
+to 0.5%, four times its measured drop, and the top's raised by the same
+amount. For the analysis each span bank draws 1.5 mW and each
 visibility buffer 3 mW, 18 mW for the ten macros. The cells' power comes from
 the activity of the workload run (planned).
 
@@ -1042,7 +1046,7 @@ Planned figures
      - 377 ps top, 538 ps lane
      - flat timing across the hierarchy
    * - static drop
-     - within 1% and 2%
+     - within 0.5% and 2.5%
      - drop analysis per level
 
 RTL freeze
