@@ -161,10 +161,24 @@ proc cts_reattach {iterms root buffer_cell} {
     set suffix _[$root getName]
     set best NULL
     set best_distance 1e30
+    # A leaf is a buffer of this tree that clocks flip-flops itself. The
+    # tree's names alone also match buffers that drive further levels: hung
+    # from such a net, two banks of run r12 were clocked 170 ps ahead of the
+    # flip-flops.
     foreach leaf [$block getInsts] {
         set name [$leaf getName]
-        if {![string match clkbuf_leaf_* $name] \
+        if {![string match clkbuf_* $name] \
             || [string range $name end-[expr {[string length $suffix] - 1}] end] ne $suffix} {
+            continue
+        }
+        set clocks_flops 0
+        foreach sink [[[$leaf findITerm Y] getNet] getITerms] {
+            if {[regexp {DFF|^SDF} [[[$sink getInst] getMaster] getName]]} {
+                set clocks_flops 1
+                break
+            }
+        }
+        if {!$clocks_flops} {
             continue
         }
         lassign [$leaf getLocation] leaf_x leaf_y
