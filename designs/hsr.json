@@ -66,7 +66,8 @@
       "+test=drift +seed=7",
       "+test=backpressure +seed=8",
       "+test=config +seed=9",
-      "+test=depths +seed=10"
+      "+test=depths +seed=10",
+      "+test=latency +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

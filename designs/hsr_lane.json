@@ -54,7 +54,8 @@
       "+test=drift +seed=7",
       "+test=backpressure +seed=8",
       "+test=config +seed=9",
-      "+test=depths +seed=10"
+      "+test=depths +seed=10",
+      "+test=latency +seed=11"
     ],
     "instance": "dut.u_lane0"
   },
