@@ -238,6 +238,12 @@ closed and handed over. A read and a write of one address can therefore never
 meet. A read of one half and a write of the other in the same cycle are normal,
 and they do not interact.
 
+A bank is read only for a span that its lane asked for. The lane's read enable
+is high only in the cycles in which its reader issues a read of the current
+pass, never while the lane waits for a tile or walks an empty row. The address
+that the lane leaves behind after the last read of a half is therefore not
+read while the writer refills that half.
+
 A half is free again as soon as its own lane has read it. The banks therefore
 refill independently, and a bank whose lane is slow holds back the other banks
 only once its writer has fallen a whole ring behind.
@@ -408,16 +414,88 @@ Clock gating
 ~~~~~~~~~~~~
 
 Clock gates are the kit's integrated clock gates behind the wrapper
-``hsr_clock_gate``, with ``scan_en`` on their test enable. They sit on groups
-of registers that share an enable: the list entries, the pipeline stages, the
-configuration registers, the counters and an idle lane's registers. Every
-gate's enable is ORed with its domain's logic reset, so gated registers are
-clocked during reset and do take their reset values.
+``hsr_clock_gate``, with ``scan_en`` on their test enable. Each sits on a
+group of data registers that load together, and its clock must stop in every
+cycle in which the group does not load. Every gate's enable is ORed with its
+domain's logic reset, so gated registers are clocked during reset and do take
+their reset values.
 
-The slices' stored pairs are the exception. Their write enable is the merge
-loop's own compare result, which arrives too late for a gate's latch, so they
-use a gate that is open for the whole row and a multiplexer that holds the old
-pair.
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - gate
+     - clocked only in a cycle in which
+   * - beat registers at the pins
+     - ``u_span_input.u_input_gate``
+     - a beat is accepted
+   * - the open tile's clear depth
+     - ``u_span_input.u_clear_gate``
+     - a tile's first beat moves on from the pins
+   * - one entry of the beat ring
+     - ``u_beat_ring.g_entry[e].u_gate``
+     - a beat is written into that entry
+   * - a writer's block table and row counts
+     - ``u_allocate_gate``
+     - a span or a marker is in the write stage
+   * - a writer's bank address and data
+     - ``u_write_gate``
+     - a span is in the write stage
+   * - a writer's hand-off registers
+     - ``u_handoff_gate``
+     - a marker closes the half
+   * - the collector's capture register
+     - ``u_collector.u_capture_gate``
+     - a lane's word is taken
+   * - one word of the readout queue
+     - ``u_readout.g_queue[e].u_gate``
+     - read data lands in that word
+   * - result and skid registers at the pins
+     - ``u_output_gate``, ``u_skid_gate``
+     - a beat moves into that register
+   * - configuration registers
+     - ``u_config.u_config_gate``
+     - ``CTRL`` or ``CLEAR_DEPTH`` is written
+   * - each counter
+     - ``u_status`` gates
+     - the counter has an event to count
+   * - a lane's tile registers
+     - ``u_reader.u_tile_gate``
+     - ``tile_ready`` is high
+   * - the key stage's data, product and key registers
+     - ``u_key`` gates
+     - a read's data, product or key moves into that stage
+   * - one list entry
+     - ``u_sorter.g_entry[i].u_gate``
+     - a span is inserted and the entry ahead is valid (entry 0: any insert)
+   * - the sweep register
+     - ``u_sweep.u_entry_gate``
+     - a list is loaded or a span is sent
+   * - a slice group's broadcast registers
+     - ``u_broadcast_gate``
+     - a token is sent
+   * - a slice group's stage registers
+     - ``u_stage_gate``
+     - a token is in the broadcast registers
+   * - a slice's stored pair
+     - ``u_slice.u_state_gate``
+     - the slice's depth stage holds a span that covers its sample, or a clear
+       token
+   * - the result register's two words
+     - ``u_result.u_low_gate``, ``u_high_gate``
+     - a row is captured, or (low word) word 0 has been sent
+
+The slices' stored pairs are the exception among the enables. Their write
+enable is the merge loop's own compare result, which arrives too late for a
+gate's latch. Their gate therefore opens whenever the depth stage holds a
+covering span or a clear token, and a multiplexer keeps the old pair when the
+span does not win.
+
+A gate that stays open where the table says its clock must stop costs power.
+For the list entries, the key register, the slices' stored pairs, the
+broadcast registers and the beat registers at the pins that is all it does,
+because those registers are read only under a valid or state bit of their
+own. No port shows such a fault, and no bench run can find it.
 
 Scan
 ~~~~
@@ -466,6 +544,89 @@ cycle. An average workload of eight spans per row needs only
 ``LIST_DEPTH`` 10, four rows of 16 spans take two passes each and need
 4 x (16 + 2 x 11) = 152 cycles, which is why ``LIST_DEPTH`` is chosen with the
 workload figure measured at that depth.
+
+Latency
+~~~~~~~
+
+A tile that enters an idle block, in which every earlier tile has left, sends
+its first result beat a fixed number of cycles after its closing beat. The
+figure follows from the registers of the pipeline. It holds when the closing
+beat comes after every bank writer has written the tile's spans and
+``res_ready`` is high. Cycles in the lane count from the cycle in which the
+lane sees the hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+     - registers on the way
+   * - closing beat to the lane's view of the hand-off
+     - 5, or 6 if ``tile_ready`` was low then
+     - input, ring entry, the writer's close, ``tile_valid``, the lane's copy
+   * - hand-off to the first job
+     - 3
+     - tile held, reader state
+   * - job of ``n`` spans to its complete list
+     - ``n + 5``, or 1 for an empty job
+     - read, bank, the key stage's three
+   * - job to the reader's next job
+     - at least ``n + 2``, and not before the sweep has taken the list
+     - 
+   * - span sent to the end of its pass, when its early-end test passes
+     - 4
+     - broadcast, depth stage, group AND, early end
+   * - end token to capture
+     - 2
+     - broadcast, capture
+   * - capture to the next row's end token, with the words uncontested
+     - 8
+     - words taken 3 and 7 cycles after the capture
+   * - capture of the last row to the first result beat
+     - 13
+     - collector, buffer write and count, readout, queue, output
+
+``tile_ready`` is high every other cycle while a lane waits for a tile, which
+is where the spare cycle of the first step comes from.
+
+The sweep takes a list in the first cycle in which the list is complete and
+the previous pass has stopped. A row's first pass sends its clear token in the
+next cycle, or together with the end token of the row before if that is still
+waiting, and its spans follow one per cycle. A later pass of the row sends its
+first span in the cycle after the load. A pass of ``n`` spans stops in the
+cycle after its last span, unless an early-end test passes first. If the test
+of the span at index ``i`` (in sort order) is the first to pass, the pass sends
+``min(n, i + 4)`` spans and stops in the next cycle. That test compares each
+sample's stored pair, after spans 0 to ``i - 1`` of the pass and every earlier
+pass of the row, with the span's (key, tag), and a sample that no span has won
+compares as (clear depth, none). A row's end token leaves when its last pass
+stops, or 8 cycles after the capture of the row before if that is later.
+
+The first result beat then leaves ``5 + C + 13`` cycles after the closing beat,
+one more with the late hand-off, where ``C`` is the capture of the last row of
+the lane that finishes last. This holds while that lane's words meet no other
+lane's at the collector. Every lane sends eight words per tile, and lanes with
+few spans have sent their 56 words about 75 cycles after hand-off. The figure
+is therefore used for tiles in which the slowest lane captures its first row
+80 or more cycles after it takes the tile and every other lane captures its
+last row within 50 cycles, both counted by the rule above.
+
+As an example, lane 0's local row 0 holds 64 spans and no other row of the
+tile holds any. Each job waits for the sweep to take the list before it, so
+the five passes start their jobs 3, 21, 39, 57 and 75 cycles after hand-off,
+and the list of the fifth pass (12 spans) is complete at 92. A full-row span
+at depth 1,000 sorts first in it, and the test of the next span passes, so the
+pass sends five spans from cycle 93 and stops at 98. The row is captured at
+100, and the three empty rows follow every 10 cycles as their words leave, the
+last at 130. The first result beat leaves 5 + 130 + 13 = 148 cycles after the
+closing beat. Without the early end the pass would send all 12 spans and the
+figure would be 155.
+
+The testbench's latency run checks the figure on 24 such tiles, three for each
+lane in turn. In them the sort order of spans with negative steps, a tie
+broken by tag, a pass whose short successor waits for its sweep, and the clear
+plane decide where the passes end early. It measures 134 to 149 cycles, each
+at the figure or one more (run r11).
 
 Why the output never idles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -556,7 +717,10 @@ Every macro sits behind its wrapper, which is the only module that names it.
 Both macros have all their signal pins on one long edge, on M4. Neither ships a
 usable simulation model, so the project has its own, which registers the read
 inside the macro and holds the read data until the next read, as the interface
-(Memories) states.
+(Memories) states. The span bank's model also fails the simulation when a read
+and a write meet on one address in one cycle, where the real macro's read data
+would be undefined. It leaves the first 16 cycles unchecked, because the logic
+around it may hold anything until the reset has reached it.
 
 Timing of typical-only views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
