@@ -174,5 +174,6 @@ estimated from placement and ideal clocks.
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r03_input_ring.rst, r04_first_routing.rst, r05_top_spine.rst,
-r06_top_timing.rst and r08_top_signoff.rst. The figures that the sign-off
+r06_top_timing.rst, r08_top_signoff.rst and r11_mutants.rst (bench and
+mutants checks only, so it has no row above). The figures that the sign-off
 command records are in signoff.csv.

@@ -16,9 +16,12 @@ Figures come from the tree at commit `6ca69a7`: the top's layout of run r08
 and the lane's layout, both judged by full sign-off runs
 (`runs/r08_top_signoff.rst`; excerpts in `runs/excerpts/signoff_r08.txt`).
 Runs are recorded in [runs/](runs/index.rst). **The design is not signed
-off.** The lane gives SIGNOFF PASS. The top gives SIGNOFF OPEN: it passes 27
-checks, and the two that are open are its VSS drop, 2.27% against its 2%
-share, and its mutants check, which catches 24 of 30. RTL freeze is declared in the specification (RTL freeze), with the lane
+off.** The lane gives SIGNOFF PASS. The top gave SIGNOFF OPEN: it passed 27
+checks, and the two that were open are its VSS drop, 2.27% against its 2%
+share, and its mutants check, which caught 24 of 30. Run r11 ran only the
+design, bench and mutants checks of both levels, with a latency run and a
+span bank check added to the benches, and the top's mutants check now passes
+(`runs/r11_mutants.rst`); the full sign-off has not been run again. RTL freeze is declared in the specification (RTL freeze), with the lane
 at 60.48 x 125.28 um and the die at 421.632 x 280.800 um.
 
 | target | specification | lane (`hsr_lane`): SIGNOFF PASS | top (`hsr`): open | run |
@@ -36,7 +39,7 @@ at 60.48 x 125.28 um and the die at 421.632 x 280.800 um.
 | SLVT share / RVT share | <= 35% / >= 30% | 0% / 81.1% | 0% / 85.6% (own cells) | r08 |
 | leakage at TT | recorded | 9.2 uW | 21.1 uW own cells, 1,289 uW memories | r08 |
 | scan | 4 chains a lane, 4 on clk and 1 on aclk at the top | 4 chains flushed | 37 chains flushed | r08 |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | **24 of 30**, 17 of 20 | r08 |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30 (26 by its main bench alone), 19 of 20 | 26 of 30, 18 of 20 | r11 |
 | coverage | 90% of lines and branches | 99.4% and 99.2% | 99.7% and 99.0% | r08 |
 | clock tree (sign-off) | built, registers on port paths within 30 ps | 202 ps latency, 30 ps skew | 41 ps skew, 23 ps port skew | r08 |
 | slew, capacitance, clocks | Liberty's and the SDC's limits | pass | pass | r08 |
@@ -45,11 +48,11 @@ at 60.48 x 125.28 um and the die at 421.632 x 280.800 um.
 Open items stand in [signoff/pending](signoff/pending) and in the table
 above in bold. The top's VSS drop misses its share at a hold buffer before
 a bank's pins: every rail-to-M7 via stack has a single V5 cut, and the V6
-cut pitch that the DRC deck needs thinned the stack's lower cuts. Five of the
-top's six surviving mutants are of the kinds that the check's own proof
-would set aside (clock-gate enables held on, a result bit that is always 0,
-reads while idle), but that proof does not finish on the whole top; the sixth
-changes only latency, which no bench run bounds yet. Leakage recovery was not needed, since both levels have no SLVT
+cut pitch that the DRC deck needs thinned the stack's lower cuts. The
+surviving mutants of both levels hold a clock gate open, which costs only
+power, hold a result bit that is always 0 at 0, or change nothing that
+reaches a port; the check's own proof does not finish on them (run r11).
+Leakage recovery was not needed, since both levels have no SLVT
 and over 80% RVT, so the before and after figures are the same database.
 Memory paths, power and drop rest on the macros' typical-only views and are
 estimates.
