@@ -76,21 +76,31 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Power grid
-# M1 and M2 rails under the spine's cells and M7 straps over everything,
-# meshed on M8 and M9, which carries the supply pins. Lanes join at their M6
-# pins and memories at their M4 pins.
+# M1 and M2 rails under the spine's cells, M5 straps under the M7 straps and
+# M6 straps across them, and M7 straps over everything, meshed on M8 and M9,
+# which carries the supply pins. Lanes join at their M6 pins and memories at
+# their M4 pins.
+#
+# The kit's via rule from M5 to M6 gives a minimum-width M5 a single cut, so
+# stacks from the rails straight to M7 each hung on one V5 cut (run r08). The
+# rails now stop at M5 straps as wide as the M7 straps allow under M5's width
+# limit of 480 nm, and M5 reaches M7 through M6 straps of the kit's wide power
+# width, with an array at every crossing (run r13: VSS drop 1.76% against
+# 2.16% without them).
 set supply_pin_layers M9
 set rail_layers {M1 M2}
 set rail_width 0.018
 set core_straps {
+    M5 {-width 0.408 -spacing 0.264 -pitch 10.8 -offset 2.768}
+    M6 {-width 0.288 -spacing 0.192 -pitch 10.8 -offset 1.08}
     M7 {-width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.7}
     M8 {-width 1.6 -spacing 1.0 -pitch 10.8 -offset 10.8}
     M9 {-width 1.6 -spacing 1.0 -pitch 10.8 -offset 10.8}
 }
-# Every via stack that reaches M7 keeps its V6 cuts 78 nm apart, since the
-# default arrays put them 34 nm apart against the deck's 45 nm (49,485
-# V6.S.1-2-3 markers in run r06's sign-off).
-set core_connects {M1 M2 {} M2 M7 0.078 M7 M8 {} M8 M9 0.114}
+# Every via stack keeps its cuts 78 nm apart, since the default arrays put V6
+# cuts 34 nm apart against the deck's 45 nm (49,485 V6.S.1-2-3 markers in run
+# r06's sign-off).
+set core_connects {M1 M2 {} M2 M5 0.078 M5 M6 {} M6 M7 0.078 M7 M8 {} M8 M9 0.114}
 # A bank is 8.4 um wide, so the core's M7 straps cross it once a net at most,
 # and its VSS drop was 2.24% against the top's 2% (run r04). Over the
 # memories, M7 straps stand four times as dense.
