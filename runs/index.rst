@@ -172,8 +172,50 @@ estimated from placement and ideal clocks.
      - 4,745
      - 30,848
 
+   * - r12_top_cells_and_clocks (first try)
+     - hsr
+     - detailed route, stopped at the ECO stage
+     - +23.0 (flow, routed)
+     - 0
+     - -17.7
+     - 1 edge by 1
+     - 72 shorts after the routed repair
+     - 
+     - 37,614 at global route
+   * - r12_top_cells_and_clocks (second try)
+     - hsr
+     - detailed route, stopped at the ECO stage
+     - +46.0 (flow, routed)
+     - 0
+     - -0.9
+     - 1 edge by 1
+     - 40 M6 shorts, 48 faults
+     - 
+     - 37,857 at global route
+   * - r12_top_cells_and_clocks
+     - hsr
+     - GDS
+     - +61.9 (flow, routed)
+     - 0
+     - +6.3
+     - 9 edges by 1
+     - 0 (router)
+     - 6,034 (own cells)
+     - 41,237
+   * - r13_spine_mesh
+     - hsr
+     - final database
+     - +79.2 (flow, routed)
+     - 0
+     - +6.1
+     - 10 edges by 1
+     - 0 (router)
+     - 6,091 (own cells)
+     - 42,046
+
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r03_input_ring.rst, r04_first_routing.rst, r05_top_spine.rst,
-r06_top_timing.rst, r08_top_signoff.rst and r11_mutants.rst (bench and
-mutants checks only, so it has no row above). The figures that the sign-off
+r06_top_timing.rst, r08_top_signoff.rst, r11_mutants.rst (bench and
+mutants checks only, so it has no row above), r12_top_cells_and_clocks.rst
+and r13_spine_mesh.rst. The figures that the sign-off
 command records are in signoff.csv.

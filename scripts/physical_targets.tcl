@@ -157,11 +157,23 @@ if {$part eq "clocks"} {
     if {$max_skew eq "" && $max_insertion eq ""} {
         say "  no bound set for skew or insertion"
     }
+    # Clock gates stand inside the tree, ahead of their registers, so they
+    # are counted apart from the registers.
     set means {}
     foreach clock [get_clocks *] {
         set name [get_name $clock]
+        set registers [all_registers -edge_triggered -clock $name]
+        set gates [get_cells -quiet -filter "is_clock_gate" $registers]
+        if {[llength $gates]} {
+            set gate_arrivals [lsort -real [lmap pin [get_pins -of_objects $gates -filter "is_register_clock"] {
+                get_property $pin arrival_max_rise
+            }]]
+            say [format "  %-5s %6d clock gates  clock pin min %6.1f max %6.1f ps" \
+                $name [llength $gates] [lindex $gate_arrivals 0] [lindex $gate_arrivals end]]
+            set registers [get_cells -quiet -filter "!is_clock_gate" $registers]
+        }
         set arrivals {}
-        foreach pin [get_pins -quiet -of_objects [all_registers -edge_triggered -clock $name] -filter "is_register_clock"] {
+        foreach pin [get_pins -quiet -of_objects $registers -filter "is_register_clock"] {
             set arrival [get_property $pin arrival_max_rise]
             if {![string is double -strict $arrival]} {
                 check_failed "$name: no arrival at [get_full_name $pin]"
