@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-load_stage $routed_stage read_repair_views
+load_stage recover read_repair_views
 set ::clock_tree_built 1
 read_constraints
 stage_hook constraints

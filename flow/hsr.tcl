@@ -176,3 +176,9 @@ set filler_cells {
     FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }
+
+# Leakage recovery
+set recover_setup_margin 10
+set recover_hold_margin 7
+set recover_slew_limit $eco_slew_limit
+set recover_batches {2000 200 20 1}

@@ -107,3 +107,12 @@ set filler_cells {
     FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }
+
+# Leakage recovery
+# Slews stay 10% under the kit's 320 ps limit, as in the top's ECO, since
+# sign-off's extraction read slews up to 7% higher. Each pass retries the
+# cells left by the one before, in smaller batches.
+set recover_setup_margin 10
+set recover_hold_margin 7
+set recover_slew_limit 288
+set recover_batches {1000 100 10 1}

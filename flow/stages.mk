@@ -6,11 +6,12 @@
 .SECONDEXPANSION:
 .PRECIOUS: $(BUILD)/%/1_floorplan.odb $(BUILD)/%/2_pdn.odb $(BUILD)/%/3_scan_swap.odb \
 	$(BUILD)/%/4_place.odb $(BUILD)/%/5_scan_stitch.odb $(BUILD)/%/5_scan_stitch.def $(BUILD)/%/5_scan_stitch.v \
-	$(BUILD)/%/6_cts.odb $(BUILD)/%/7_grt.odb $(BUILD)/%/8_route.odb $(BUILD)/%/9_eco.odb $(BUILD)/%/final.odb \
+	$(BUILD)/%/6_cts.odb $(BUILD)/%/7_grt.odb $(BUILD)/%/8_route.odb $(BUILD)/%/9_eco.odb $(BUILD)/%/recover.odb \
+	$(BUILD)/%/final.odb \
 	$(BUILD)/%/final.def $(BUILD)/%/final.spef $(BUILD)/%/final.gds
 .PHONY: $(addprefix place-,$(LEVELS)) $(addprefix floorplan-check-,$(LEVELS)) views-hsr_lane
 .PHONY: $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) $(addprefix route-,$(LEVELS))
-.PHONY: $(addprefix final-,$(LEVELS)) $(addprefix gds-,$(LEVELS)) bumps-hsr
+.PHONY: $(addprefix recover-,$(LEVELS)) $(addprefix final-,$(LEVELS)) $(addprefix gds-,$(LEVELS)) bumps-hsr
 
 stage_inputs = flow/common.tcl flow/$$*.tcl $$(SDC_$$*)
 
@@ -53,11 +54,16 @@ $(BUILD)/%/8_route.odb: $(BUILD)/%/7_grt.odb flow/route.tcl $(stage_inputs)
 $(BUILD)/%/9_eco.odb: $(BUILD)/%/8_route.odb flow/eco.tcl $(stage_inputs)
 	$(call layout_stage,9_eco,eco)
 
-$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef &: \
-	$(BUILD)/%/8_route.odb flow/finish.tcl $(stage_inputs)
-	$(call layout_stage,9_final,finish)
+# Leakage recovery from the last routed database, the ECO's at the top
+ROUTED_hsr_lane = $(BUILD)/hsr_lane/8_route.odb
+ROUTED_hsr = $(BUILD)/hsr/9_eco.odb
 
-$(BUILD)/hsr/final.odb: $(BUILD)/hsr/9_eco.odb
+$(BUILD)/%/recover.odb: $$(ROUTED_$$*) flow/recover.tcl $(stage_inputs)
+	$(call layout_stage,recover,recover)
+
+$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef &: \
+	$(BUILD)/%/recover.odb flow/finish.tcl $(stage_inputs)
+	$(call layout_stage,9_final,finish)
 
 # GDS
 # The DEF is streamed with the kit's layer map and every cell kept as an
@@ -96,6 +102,7 @@ $(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/5_scan_stitch.odb ;
 $(addprefix cts-,$(LEVELS)): cts-%: $(BUILD)/%/6_cts.odb ;
 $(addprefix grt-,$(LEVELS)): grt-%: $(BUILD)/%/7_grt.odb ;
 $(addprefix route-,$(LEVELS)): route-%: $(BUILD)/%/8_route.odb ;
+$(addprefix recover-,$(LEVELS)): recover-%: $(BUILD)/%/recover.odb ;
 $(addprefix final-,$(LEVELS)): final-%: $(BUILD)/%/final.odb ;
 $(addprefix gds-,$(LEVELS)): gds-%: $(BUILD)/%/final.gds ;
 views-hsr_lane: $(LANE_VIEWS) $(BUILD)/hsr_lane/final.gds ;

@@ -10,8 +10,10 @@ CHECKS_DIR = $(BUILD)/checks
 
 own-checks: $(addprefix scan-flush-,$(LEVELS)) reset-x-check flat-timing vt-mix leakage physical-targets
 
-# Latest database of a level: final, else the last numbered stage
-latest_db = $(or $(wildcard $(BUILD)/$(1)/final.odb),$(lastword $(sort $(wildcard $(BUILD)/$(1)/[0-9]_*.odb))))
+# Latest database of a level: final, else recovered, else the last numbered
+# stage
+latest_db = $(or $(wildcard $(BUILD)/$(1)/final.odb),$(wildcard $(BUILD)/$(1)/recover.odb),\
+	$(lastword $(sort $(wildcard $(BUILD)/$(1)/[0-9]_*.odb))))
 DB_hsr_lane ?= $(call latest_db,hsr_lane)
 DB_hsr ?= $(call latest_db,hsr)
 
@@ -62,6 +64,19 @@ leakage: $(addprefix leakage-,$(LEVELS))
 $(addprefix leakage-,$(LEVELS)): leakage-%:
 	@CHECK_LEVEL=$* CHECK_DB=$(DB_$*) CHECK_RECORD=$(CHECKS_DIR)/leakage_$*.txt \
 		$(router_check) $(CHECKS_DIR)/leakage_$*.log scripts/leakage.tcl
+
+# Both figures of each level before and after leakage recovery, from the
+# database that enters the stage and the one that it writes
+.PHONY: recovery-figures
+recovery_databases = $(foreach level,$(LEVELS),$(level):$(ROUTED_$(level)) $(level):$(BUILD)/$(level)/recover.odb)
+
+recovery-figures:
+	@failed=0; \
+	for pair in $(recovery_databases); do \
+		level=$${pair%%:*}; \
+		$(MAKE) --no-print-directory vt-mix-$$level leakage-$$level DB_$$level=$${pair#*:} || failed=1; \
+	done; \
+	exit $$failed
 
 # Physical targets
 # Lane utilization at floorplan, the top's channels, and the clock trees of
