@@ -135,20 +135,21 @@ ci-early: $(BUILD)/hsr_lane/5_scan_stitch.def $(BUILD)/hsr/synth.v
 ci: ci-bench ci-flow ci-equivalence ci-early
 
 # Full sign-off
-# Every level is built to GDS, the lane first with its views, and each is
-# then judged, the lane before the top, whose check of levels reads the
+# Both levels are built through leakage recovery to their hand-off views,
+# the lane first, since its recovered views feed the top's layout. Each level
+# is then judged, the lane before the top, whose check of levels reads the
 # lane's run. Each run records its figures in runs/signoff.csv. The project's
 # own checks run after them, whatever their verdicts, and any failure fails
 # the target.
-signoff: views-hsr_lane $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
+signoff: views
 	@status=0; \
 	signoff run signoff/hsr_lane.toml -j $(THREADS) --record --out $(BUILD)/signoff/hsr_lane || status=1; \
 	signoff run signoff/hsr.toml -j $(THREADS) --record --out $(BUILD)/signoff/hsr || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# Layout of each level to GDS, and the lane's views for the top
-layout: views-hsr_lane gds-hsr
+# Layout of both levels to their hand-off views
+layout: views
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

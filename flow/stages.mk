@@ -1,6 +1,6 @@
-# Layout stages of both levels, floorplan to GDS
+# Layout stages of both levels, floorplan to GDS, and the hand-off views
 # Each stage reads the database of the one before it. The top's floorplan
-# needs the lane's abstract and SS timing view, made from the lane's routed
+# needs the lane's abstract and timing views, made from the lane's recovered
 # database, and its GDS merges the lane's.
 
 .SECONDEXPANSION:
@@ -9,11 +9,14 @@
 	$(BUILD)/%/6_cts.odb $(BUILD)/%/7_grt.odb $(BUILD)/%/8_route.odb $(BUILD)/%/9_eco.odb $(BUILD)/%/recover.odb \
 	$(BUILD)/%/final.odb \
 	$(BUILD)/%/final.def $(BUILD)/%/final.spef $(BUILD)/%/final.gds
-.PHONY: $(addprefix place-,$(LEVELS)) $(addprefix floorplan-check-,$(LEVELS)) views-hsr_lane
+.PHONY: $(addprefix place-,$(LEVELS)) $(addprefix floorplan-check-,$(LEVELS)) views $(addprefix views-,$(LEVELS))
 .PHONY: $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS)) $(addprefix route-,$(LEVELS))
 .PHONY: $(addprefix recover-,$(LEVELS)) $(addprefix final-,$(LEVELS)) $(addprefix gds-,$(LEVELS)) bumps-hsr
 
 stage_inputs = flow/common.tcl flow/$$*.tcl $$(SDC_$$*)
+# The lane's views, read by the top's stages. Defined ahead of its first use,
+# since a rule's prerequisites are expanded as the rule is read.
+LANE_VIEWS = $(BUILD)/hsr_lane/hsr_lane.lef $(foreach corner,ss tt ff,$(BUILD)/hsr_lane/hsr_lane_$(corner).lib)
 
 # $(call layout_stage,STAGE,SCRIPT[,DESIGN])
 define layout_stage
@@ -83,14 +86,49 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py $$(GDS_LAYOUTS_$$*)
 		GDS_LAYOUTS="$(KIT_GDS) $(GDS_LAYOUTS_$*)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY_$*)" \
 		$(PYTHON_EXE) flow/gds.py > $(@D)/logs/gds.log 2>&1 || { tail -30 $(@D)/logs/gds.log; exit 1; }
 
-# Views of the lane for the top, each in a session of its own
-LANE_VIEWS = $(BUILD)/hsr_lane/hsr_lane.lef $(foreach corner,ss tt ff,$(BUILD)/hsr_lane/hsr_lane_$(corner).lib)
-$(BUILD)/hsr_lane/hsr_lane.lef: $(BUILD)/hsr_lane/final.odb flow/abstract.tcl flow/common.tcl flow/hsr_lane.tcl
-	$(call layout_stage,view_lef,abstract,hsr_lane,VIEW=lef)
+# Hand-off views
+# Each is written in a session of its own from the final database: the
+# abstract, the timing model at SS, TT and FF, and the constraints of each
+# mode. views/ then gathers them with the GDS, the netlist and the SPEF under
+# the level's name, as hard links. The kit has one set of extraction rules,
+# so the SPEF of every corner is the same extraction.
+VIEW_CORNERS = ss tt ff
+VIEW_MODES = func shift
+view_files = $(addprefix $(BUILD)/$(1)/views/$(1),.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),.$(mode).sdc))
 
-$(BUILD)/hsr_lane/hsr_lane_%.lib: $(BUILD)/hsr_lane/final.odb $(BUILD)/hsr_lane/final.spef flow/abstract.tcl \
-	flow/common.tcl flow/hsr_lane.tcl $(wildcard constraints/*.sdc)
-	$(call layout_stage,view_$*,abstract,hsr_lane,VIEW=$*)
+define link_view
+@mkdir -p $(@D)
+@ln -f $< $@
+endef
+
+# $(call view_rules,LEVEL)
+define view_rules
+.PRECIOUS: $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_%.lib $(BUILD)/$(1)/$(1).%.sdc
+
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/final.odb flow/views.tcl flow/common.tcl flow/$(1).tcl
+	$$(call layout_stage,view_lef,views,$(1),VIEW=lef)
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/views.tcl \
+	flow/common.tcl flow/$(1).tcl $(SDC_$(1))
+	$$(call layout_stage,view_$$*,views,$(1),VIEW=$$*)
+$(BUILD)/$(1)/$(1).%.sdc: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/views.tcl \
+	flow/common.tcl flow/$(1).tcl $(SDC_$(1)) constraints/$(1).%.sdc
+	$$(call layout_stage,view_$$*,views,$(1),VIEW=$$*)
+
+$(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/final.gds
+	$$(link_view)
+$(BUILD)/$(1)/views/$(1).v: $(BUILD)/$(1)/final.v
+	$$(link_view)
+$(BUILD)/$(1)/views/$(1)_%.spef: $(BUILD)/$(1)/final.spef
+	$$(link_view)
+$(BUILD)/$(1)/views/%: $(BUILD)/$(1)/%
+	$$(link_view)
+
+views-$(1): $(call view_files,$(1)) ;
+endef
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+
+views: $(addprefix views-,$(LEVELS))
 
 # Supply bumps of the top as sign-off's source points, for signoff/hsr.toml
 $(BUILD)/hsr/bumps.toml: $(BUILD)/hsr/2_pdn.odb flow/bumps.tcl flow/common.tcl flow/hsr.tcl
@@ -105,7 +143,6 @@ $(addprefix route-,$(LEVELS)): route-%: $(BUILD)/%/8_route.odb ;
 $(addprefix recover-,$(LEVELS)): recover-%: $(BUILD)/%/recover.odb ;
 $(addprefix final-,$(LEVELS)): final-%: $(BUILD)/%/final.odb ;
 $(addprefix gds-,$(LEVELS)): gds-%: $(BUILD)/%/final.gds ;
-views-hsr_lane: $(LANE_VIEWS) $(BUILD)/hsr_lane/final.gds ;
 
 # Floorplan and scan targets on the placed design
 $(addprefix floorplan-check-,$(LEVELS)): floorplan-check-%: $(BUILD)/%/5_scan_stitch.def scripts/check_floorplan.tcl

@@ -1,24 +1,28 @@
-# Views of a routed partition for the level above: the abstract, or the
-# timing model at one corner
+# Hand-off views of a routed level, one a session: the abstract, the timing
+# model at one corner, or the constraints of one mode
 
 source [file dirname [info script]]/common.tcl
 
 set view $::env(VIEW)
 read_lefs
-if {$view ne "lef"} {
+if {$view in {ss tt ff}} {
     read_corner_libs [string toupper $view]
+} elseif {$view ne "lef"} {
+    read_corner_libs SS
 }
 read_db $build_dir/final.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
 
 # Timing model
 # One corner a session, since with several loaded every model takes the slow
 # clock-to-output. The constraints are read from a copy without the driving
 # cells, which the model would count into every arc, clock included. The
-# level above brings its own drivers.
-if {$view ne "lef"} {
-    set copy $build_dir/views/$view
+# level above brings its own drivers. Typical-only memories take the
+# derates of the model's corner.
+if {$view in {ss tt ff}} {
+    set copy $build_dir/view_constraints/$view
     file mkdir $copy
     foreach sdc [glob constraints/*.sdc] {
         set in [open $sdc]
@@ -28,11 +32,28 @@ if {$view ne "lef"} {
         puts $out [join [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\s}] \n]
         close $out
     }
-    set ::clock_tree_built 1
+    set ::SIGNOFF_ROLE [dict get {ss slow tt typical ff fast} $view]
     read_sdc $copy/$design.func.sdc
     source $platform_dir/setRC.tcl
     read_spef $build_dir/final.spef
     write_timing_model -library_name ${design}_$view $build_dir/${design}_$view.lib
+    exit
+}
+
+# Constraints of one mode as numbers, with port delays from this layout's
+# mean clock arrival at SS, so that they read without the sign-off helper
+if {$view in {func shift}} {
+    read_sdc constraints/$design.$view.sdc
+    source $platform_dir/setRC.tcl
+    read_spef $build_dir/final.spef
+    write_sdc $build_dir/$design.$view.sdc
+    exit
+}
+
+# Abstract
+# A level without feeder bands is closed on every layer that it uses.
+if {![info exists feeder_layer]} {
+    write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
     exit
 }
 
