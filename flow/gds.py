@@ -60,7 +60,10 @@ def main():
             errors += 1
     if errors:
         sys.exit(f"gds: {errors} faults, nothing written")
-    result.write(os.path.join(build_dir, "final.gds"))
+    # Without the writing date, the same layout gives the same bytes
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    result.write(os.path.join(build_dir, "final.gds"), save_options)
     print(f"gds: wrote {build_dir}/final.gds, {result.cells()} cells")
 
 main()
