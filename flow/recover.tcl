@@ -1,22 +1,29 @@
 # Leakage recovery on the routed database: LVT and SLVT cells become RVT
-# wherever timing and the electrical limits allow
+# wherever setup at SS and the electrical limits allow
 
 source [file dirname [info script]]/common.tcl
 
-load_stage $routed_stage read_repair_views
+# Setup is judged with the slow corner alone, as at sign-off, because the
+# port delays count from the registers' mean clock arrival, which moves with
+# the corners loaded. Hold is checked at FF in a session of its own
+# (recover_hold.tcl).
+read_views
+read_db $build_dir/$routed_stage.odb
 set ::clock_tree_built 1
-read_constraints
-stage_hook constraints
 set block [ord::get_db_block]
 set db [ord::get_db]
 
 # The twins share their layout and pins, so no wire changes and one
-# extraction serves the whole stage.
+# extraction serves the whole stage. The constraints are read after the
+# wires, because the port delays' reference pins are chosen on the clock
+# tree as it is timed at that moment. Chosen without wires, they moved the
+# top's worst setup by 4 to 9 ps.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/recover.spef
-read_spef -corner ss $build_dir/recover.spef
-read_spef -corner ff $build_dir/recover.spef
+read_spef $build_dir/recover.spef
 file delete $build_dir/recover.spef
+read_constraints
+stage_hook constraints
 
 # Figures
 proc vt_counts {} {
@@ -41,9 +48,9 @@ proc vt_summary {counts} {
         [expr {100.0 * [dict get $counts R] / $total}] $total
 }
 
-proc worst_slack {delay corner} {
+proc worst_setup {} {
     set worst 1e30
-    foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+    foreach path [find_timing_paths -path_delay max -group_path_count 1] {
         set worst [expr {min($worst, [get_property $path slack])}]
     }
     return $worst
@@ -51,17 +58,6 @@ proc worst_slack {delay corner} {
 
 proc limit_violations {} {
     list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]
-}
-
-# Hold with the fast corner's derates on typical-only macros, as the stage
-# reports read it
-proc hold_at_fast_role {} {
-    set ::SIGNOFF_ROLE fast
-    read_constraints
-    set hold [worst_slack min ff]
-    unset ::SIGNOFF_ROLE
-    read_constraints
-    return $hold
 }
 
 # The scan enable is constant in this mode, which hides its tree's slews, so
@@ -80,14 +76,13 @@ proc slew_violations_in_shift {} {
 proc report_figures {label} {
     global recover_slew_limit
     set figures [dict create \
-        counts [vt_counts] setup [worst_slack max ss] hold [hold_at_fast_role] \
+        counts [vt_counts] setup [worst_setup] \
         limits [limit_violations] shift_slews [slew_violations_in_shift]]
     set_max_transition $recover_slew_limit [current_design]
     dict set figures margin_slews [sta::max_slew_violation_count]
     set_max_transition 1e9 [current_design]
     puts "recovery $label: [vt_summary [dict get $figures counts]]"
-    puts [format "recovery %s: setup at SS %+.2f ps, hold at FF %+.2f ps" $label \
-        [dict get $figures setup] [dict get $figures hold]]
+    puts [format "recovery %s: setup at SS %+.2f ps" $label [dict get $figures setup]]
     lassign [dict get $figures limits] slews capacitances fanouts
     puts [format "recovery %s: violations of slew %d, capacitance %d, fanout %d; slews over %g ps %d, with the scan enable free %d" \
         $label $slews $capacitances $fanouts $recover_slew_limit [dict get $figures margin_slews] \
@@ -139,11 +134,8 @@ set candidates [lsort -real -decreasing -index 3 $candidates]
 puts "recovery: [llength $candidates] candidates; kept: $kept_clock clock tree cells, $kept_constant constant cells, $no_twin without an RVT twin"
 
 # Floors
-# A level that enters below a margin must not lose more. Batches are timed
-# with the slow corner's derates on the memories, and the final check reads
-# hold again with the fast corner's.
+# A level that enters below the margin must not lose more.
 set setup_floor [expr {min([dict get $entering setup], $recover_setup_margin)}]
-set hold_floor [expr {min([worst_slack min ff], $recover_hold_margin)}]
 set_max_transition $recover_slew_limit [current_design]
 lassign [limit_violations] slew_floor capacitance_floor fanout_floor
 
@@ -160,9 +152,9 @@ proc swap {cells to} {
 }
 
 proc floors_held {} {
-    global setup_floor hold_floor slew_floor capacitance_floor fanout_floor
+    global setup_floor slew_floor capacitance_floor fanout_floor
     lassign [limit_violations] slews capacitances fanouts
-    expr {[worst_slack max ss] >= $setup_floor && [worst_slack min ff] >= $hold_floor
+    expr {[worst_setup] >= $setup_floor
         && $slews <= $slew_floor && $capacitances <= $capacitance_floor && $fanouts <= $fanout_floor}
 }
 
@@ -223,16 +215,40 @@ foreach batch $recover_batches {
 }
 puts "recovery: [llength $swapped] cells swapped to RVT, [llength $left] left"
 
-# Final check
+# The port delays follow the registers' mean clock arrival, which swapped
+# flip-flops move, and another register's clock pin may then be the nearest
+# to it. The constraints are read again on the recovered database, and swaps
+# that fall below the margin there go back.
+for {set round 1} {$round <= 5} {incr round} {
+    read_constraints
+    stage_hook constraints
+    set late {}
+    set kept {}
+    foreach cell $swapped {
+        if {[cell_slack [lindex $cell 0]] < $recover_setup_margin} {
+            lappend late $cell
+        } else {
+            lappend kept $cell
+        }
+    }
+    puts [format "recovery: constraints read again, setup at SS %+.2f ps, %d swaps below the margin" \
+        [worst_setup] [llength $late]]
+    if {![llength $late]} {
+        break
+    }
+    swap $late low
+    set swapped $kept
+}
+puts "recovery: [llength $swapped] swaps kept"
+
+# Final check, on constraints read afresh
+read_constraints
+stage_hook constraints
 set_max_transition 1e9 [current_design]
 set leaving [report_figures leaving]
 set faults {}
 if {[dict get $leaving setup] < $setup_floor} {
     lappend faults [format "setup at SS %+.2f ps below %+.2f" [dict get $leaving setup] $setup_floor]
-}
-if {[dict get $leaving hold] < min([dict get $entering hold], $recover_hold_margin)} {
-    lappend faults [format "hold at FF %+.2f ps below %+.2f" [dict get $leaving hold] \
-        [expr {min([dict get $entering hold], $recover_hold_margin)}]]
 }
 foreach name {slew capacitance fanout} before [dict get $entering limits] after [dict get $leaving limits] {
     if {$after > 0} {

@@ -105,16 +105,18 @@ $(BUILD)/%/9_eco.odb: $(BUILD)/%/9_eco.stamp
 	$(call layout_stage,9_eco,eco)
 
 # Leakage recovery and finish
-# Recovery starts from the last routed database, the ECO's at the top.
+# Recovery starts from the last routed database, the ECO's at the top. Its
+# hold check at FF fails the stage, and so removes its database.
 .PRECIOUS: $(BUILD)/%/recover.odb $(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v \
 	$(BUILD)/%/final.spef $(BUILD)/%/final.gds
 ROUTED_hsr_lane = $(BUILD)/hsr_lane/8_route.odb
 ROUTED_hsr = $(BUILD)/hsr/9_eco.odb
 
 $(BUILD)/%/recover.stamp: $$(ROUTED_$$*) FORCE
-	$(call stage_stamp,$*,flow/recover.tcl,$<)
+	$(call stage_stamp,$*,flow/recover.tcl flow/recover_hold.tcl,$<)
 $(BUILD)/%/recover.odb: $(BUILD)/%/recover.stamp
 	$(call layout_stage,recover,recover)
+	$(call layout_stage,recover_hold,recover_hold)
 
 $(BUILD)/%/final.stamp: $(BUILD)/%/recover.odb FORCE
 	$(call stage_stamp,$*,flow/finish.tcl,$<)
