@@ -25,6 +25,9 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef -corner ss $build_dir/final.spef
 read_spef -corner ff $build_dir/final.spef
+# Port delays count from the mean clock arrival on these wires, as in
+# leakage recovery and at sign-off.
+read_constraints
 report_stage final
 tee -file $build_dir/reports/final_skew.rpt {report_clock_skew -digits 1}
 tee -file $build_dir/reports/final_skew.rpt -append {report_clock_latency -digits 1}

@@ -20,7 +20,8 @@ set ::clock_tree_built 1
 # clock-to-output. The constraints are read from a copy without the driving
 # cells, which the model would count into every arc, clock included. The
 # level above brings its own drivers. Typical-only memories take the
-# derates of the model's corner.
+# derates of the model's corner. In every view the wires are read first, so
+# that port delays count from the mean clock arrival on them.
 if {$view in {ss tt ff}} {
     set copy $build_dir/view_constraints/$view
     file mkdir $copy
@@ -33,9 +34,9 @@ if {$view in {ss tt ff}} {
         close $out
     }
     set ::SIGNOFF_ROLE [dict get {ss slow tt typical ff fast} $view]
-    read_sdc $copy/$design.func.sdc
     source $platform_dir/setRC.tcl
     read_spef $build_dir/final.spef
+    read_sdc $copy/$design.func.sdc
     write_timing_model -library_name ${design}_$view $build_dir/${design}_$view.lib
     exit
 }
@@ -43,9 +44,9 @@ if {$view in {ss tt ff}} {
 # Constraints of one mode as numbers, with port delays from this layout's
 # mean clock arrival at SS, so that they read without the sign-off helper
 if {$view in {func shift}} {
-    read_sdc constraints/$design.$view.sdc
     source $platform_dir/setRC.tcl
     read_spef $build_dir/final.spef
+    read_sdc constraints/$design.$view.sdc
     write_sdc $build_dir/$design.$view.sdc
     exit
 }
