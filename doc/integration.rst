@@ -113,8 +113,8 @@ arrival.
 Layers and power
 ----------------
 
-The block routes signals on M1 to M7, and its LEF is planned to block those
-layers over the whole outline, so the chip routes around it. M8 and M9 carry only the
+The block routes signals on M1 to M7, and its LEF blocks every layer up to M9
+over the whole outline, so the chip routes around it. M8 and M9 carry only the
 block's power mesh, and its supply pins ``VDD`` and ``VSS`` are on M9.
 
 The block's static drop analysis takes its supply from M9 at a regular bump
@@ -131,36 +131,60 @@ specification (Layers and power).
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed and leakage-recovered database
-of each level, and each build is recorded in runs/. The lane's views are used
-to build the top, and the top's views are what the chip integrates.
+``make views`` builds the views of both levels from the final database of
+each, which is the routed database after leakage recovery and fillers. They
+are gathered in ``build/hsr_lane/views/`` and ``build/hsr/views/``, each file
+named after its level, and each build is recorded in runs/. The lane's views
+are used to build the top, and the top's views are what the chip integrates.
+Every view is written in a session of its own, so a timing model sees one
+corner only.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - ``hsr_lane``
-     - ``hsr``
+     - file
+     - contents
+     - used for
    * - GDS
-     - the lane's layout
-     - the whole block, merged with the lanes and the memory macros
+     - ``LEVEL.gds``
+     - the level's layout, the top's merged with the lanes' and with empty
+       cells for the memory macros
+     - the chip's layout, DRC and LVS
    * - LEF
-     - abstract with pins on the spine edge, M1 to M6 blocked except the free
-       bands of M6, supply pins on M6
-     - abstract with pins on all four edges, M1 to M7 blocked, supply pins on
-       M9
+     - ``LEVEL.lef``
+     - abstract with the supply pins. The lane's has its pins on M4 at the
+       spine edge and blocks M1 to M6 except the free bands of M6, with supply
+       pins on M6. The top's has pins on M4 to M7 on all four edges and blocks
+       M1 to M9, with supply pins on M9
+     - placement and routing at the level above
    * - Liberty
-     - timing model at SS and FF, used for the top's timing
-     - timing model at SS and FF for the chip
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - timing model at one corner, with the clock tree's delays, written from
+       the constraints without their driving cells
+     - timing at the level above: the lane's at the top, the top's in the chip
    * - netlist
-     - gate-level Verilog
-     - gate-level Verilog that instantiates ``hsr_lane`` and the macros
+     - ``LEVEL.v``
+     - gate-level Verilog with the scan chains stitched; the top's instantiates
+       ``hsr_lane`` and the macros
+     - gate-level simulation, equivalence and LVS
    * - SPEF
-     - parasitics of the lane's routing
-     - parasitics of the top's routing, with the lanes as blocks
+     - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - parasitics of the level's routing, the top's with the lanes as blocks
+     - timing of the netlist with its wires
    * - SDC
-     - the lane's constraints for ``func`` and ``shift``
-     - the block's constraints for ``func`` and ``shift``
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of each mode as plain numbers, port delays against the
+       clock pin of a register at the layout's mean clock arrival
+     - timing of the level in the chip's tools
+
+The kit has one set of extraction rules, so the three SPEF files hold the same
+extraction under each corner's name. The SDC is written at SS, so at the top
+it carries the memories' derates for the slow corner. A run at FF needs the
+fast corner's factors instead, which the specification (Timing of
+typical-only views) gives. The lane's LEF and
+Liberty also stand in ``build/hsr_lane/`` as ``hsr_lane.lef`` and
+``hsr_lane_ss.lib`` (and so on), where the top's flow and sign-off read them.
 
 The chip also needs the kit's views of ``fakeregfile_128x64`` and
 ``fakeram7_64x256``, which the project does not copy. Those macros have

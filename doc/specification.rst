@@ -965,19 +965,99 @@ Vt mix and leakage
 ------------------
 
 At every level no more than 35% of the cells may be SLVT and at least 30% must
-be RVT. Timing is closed first with LVT and RVT cells, using SLVT only where
-repair needs it and never above 35%. Leakage recovery then swaps cells with
-slack to RVT until RVT reaches 30% or more, while setup at SS, hold at FF and
-every slew and capacitance limit still hold. Typical-corner leakage is
-recorded per level before and after recovery, on the same database (planned).
-The memories' leakage comes from their typical-only views and is reported
-apart from the cells', since the recovery does not change it.
+be RVT. The RVT floor comes from the GPU's standby leakage budget. Timing is
+closed first with any mix under the SLVT cap, and leakage recovery then swaps
+every cell that timing allows to RVT, which takes the mix well past the floor.
+Setup at SS, hold at FF and every slew, capacitance and fanout limit must still
+hold on the recovered database. Typical-corner leakage is recorded per level
+before and after recovery, each figure from the same database as the Vt mix
+beside it (``make recovery-figures``). The memories' leakage comes from their
+typical-only views and is reported apart from the cells', since the recovery
+does not change it.
 
 The merge loop is the reason the depth stage exists. With the adder in the
 loop, the slices would have needed SLVT throughout, about 48% of the lane's
 cells. The lane placement timing run and the lane Vt mix report check the
 result (planned).
 
+Leakage recovery
+~~~~~~~~~~~~~~~~
+
+Recovery runs on the routed database of each level, after the top's ECO stage
+and before the finish stage. An LVT or SLVT cell is swapped to the RVT cell of
+the same name and footprint, whose layout and pins are the same, so no wire is
+touched. Clock tree cells keep their Vt, and so do cells that the functional
+mode holds constant, whose slews it cannot see. The candidates are taken in
+order of setup slack, most first, in batches. After each batch the swapped
+cells whose worst slack at SS fell below the margin go back, and a batch that
+still breaks a floor is split in halves. Later passes retry the leftover cells
+in smaller batches, down to one. The stage fails if setup at SS is below its
+floor, if any pin is over its limit, or if hold at FF, checked in a session of
+its own, is below its floor.
+
+Setup is timed with the slow corner alone and with the constraints read on
+the extracted wires, as sign-off times it. The port delays count from the
+clock pin of the register nearest the mean clock arrival, and that register
+depends on how the tree is timed when the constraints are read. On the
+recovered top, constraints read before the wires or with the fast corner
+loaded as well moved the worst setup, a port path, by 4 to 9 ps. Swapped
+flip-flops also move the mean arrival a little, so the constraints are read
+again on the recovered database and the swaps that fall below the margin
+there go back (149 of 7,704 at the top on run r11).
+
+The margins are set on the flow's own timing on extracted wires, which has
+read setup below sign-off's on every routed run we compared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup at SS, flow (ps)
+     - setup at SS, sign-off (ps)
+     - sign-off above the flow (ps)
+   * - r05, top
+     - -108.3
+     - -73.4
+     - 34.9
+   * - r06, top
+     - +3.8
+     - +11.9
+     - 8.1
+   * - r07, top
+     - -60.2
+     - -39.6
+     - 20.6
+   * - r07 with ECO, top
+     - +10.0
+     - +21.4
+     - 11.4
+   * - r08, top
+     - +10.9
+     - +26.5
+     - 15.6
+   * - r08, lane
+     - +42.8
+     - +49.9
+     - 7.2
+
+Recovery keeps 10 ps of setup in the flow's timing, the margin of the repair
+steps. A path that sign-off reads no better than the flow then still meets
+setup, and on the runs above sign-off would read at least 17 ps. Sign-off read
+hold 0.2 ps (lane) and 0.7 ps (top) below the flow on run r08, and flat timing
+across the hierarchy read it up to 2.4 ps below the lane alone. Recovery only
+slows cells off the clock tree, but a slower data slew can ask for a longer
+hold time at the flip-flop that it reaches, and the top's hold at FF fell from
++12.0 to +11.0 ps on run r11. Hold at FF must therefore stay at 7 ps or more,
+which covers both figures with room. Slews are held under 288 ps, 10% below
+the kit's 320 ps, as in the ECO stage, because sign-off's extraction read
+slews up to 7% above the flow's (run r07).
+
+The flow's figures in the table come from final reports that read the
+constraints before the wires, with both corners loaded. Recovery and the
+finish stage now read them after the wires, which is closer to sign-off. On
+run r11 sign-off read the recovered lane's setup at +15.3 ps against the
+stage's +10.0 ps, and its hold at +14.3 ps against +14.6 ps. The top's
+recovered layout has not yet had a sign-off timing run.
 
 Size
 ----

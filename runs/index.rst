@@ -171,8 +171,28 @@ estimated from placement and ideal clocks.
      - 0
      - 4,745
      - 30,848
+   * - r11_leakage_recovery
+     - hsr_lane
+     - leakage recovery, views; sign-off timing
+     - +10.0 (flow), +15.3 (sign-off)
+     - 0
+     - +14.6 (flow), +14.3 (sign-off)
+     - 
+     - 0 (router)
+     - 4,785
+     - 30,848
+   * - r11_leakage_recovery
+     - hsr
+     - leakage recovery, views
+     - +10.0 (flow)
+     - 0
+     - +11.0 (flow)
+     - 
+     - 0 (router)
+     - 74,634
+     - 67,649
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r03_input_ring.rst, r04_first_routing.rst, r05_top_spine.rst,
-r06_top_timing.rst and r08_top_signoff.rst. The figures that the sign-off
+r06_top_timing.rst, r08_top_signoff.rst and r11_leakage_recovery.rst. The figures that the sign-off
 command records are in signoff.csv.

@@ -49,10 +49,16 @@ cut pitch that the DRC deck needs thinned the stack's lower cuts. Five of the
 top's six surviving mutants are of the kinds that the check's own proof
 would set aside (clock-gate enables held on, a result bit that is always 0,
 reads while idle), but that proof does not finish on the whole top; the sixth
-changes only latency, which no bench run bounds yet. Leakage recovery was not needed, since both levels have no SLVT
-and over 80% RVT, so the before and after figures are the same database.
-Memory paths, power and drop rest on the macros' typical-only views and are
-estimates.
+changes only latency, which no bench run bounds yet. Memory paths, power
+and drop rest on the macros' typical-only views and are estimates.
+
+The flow now recovers leakage after routing, and the table's Vt and leakage
+rows are still run r08's, from before it. On run r11
+([runs/r11_leakage_recovery.rst](runs/r11_leakage_recovery.rst)) recovery
+took the lane from 18.9% to 7.8% LVT and 9.22 to 6.41 uW of leakage at TT,
+and the top from 15.4% to 4.3% LVT and 20.2 to 12.3 uW, with 10 ps of setup
+kept at SS. Sign-off timing passed on the recovered lane (+15.3 ps setup,
++14.3 ps hold). No full sign-off has been run on the recovered layouts.
 
 ## Building
 
@@ -67,12 +73,16 @@ level off. The test command is `make test`.
 | `make test` | every testbench run in the simulator (the test command) |
 | `make synth` | synthesis of both levels |
 | `make place-hsr` | both levels through placement and scan stitching |
-| `make signoff` | both levels from a clean checkout to GDS (the top's ECO stage included), then the sign-off command, which records its figures, and the project's own checks |
+| `make views` | both levels from a clean checkout through routing, the top's ECO stage and leakage recovery to their hand-off views in `build/LEVEL/views/` (see doc/integration.rst) |
+| `make signoff` | `make views`, then the sign-off command at both levels, which records its figures, and the project's own checks |
+| `make recovery-figures` | Vt mix and leakage at TT of each level before and after leakage recovery |
 | `make ci` | what `.ci/run` checks on every landing |
 | `make pictures` | the layout pictures in `doc/images/` |
 | `make own-checks` | the project's own checks: scan flush, four-state reset check, flat timing, Vt mix, leakage, physical targets |
 
-Build products go to `build/`, which is never committed.
+Build products go to `build/`, which is never committed. Every step is
+stamped by the content of its inputs, so with `build/` restored as it was
+beside a fresh checkout, make redoes only the steps whose inputs changed.
 
 ## Repository
 
