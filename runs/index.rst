@@ -171,7 +171,6 @@ estimated from placement and ideal clocks.
      - 0
      - 4,745
      - 30,848
-
    * - r12_top_cells_and_clocks (first try)
      - hsr
      - detailed route, stopped at the ECO stage
@@ -212,10 +211,30 @@ estimated from placement and ideal clocks.
      - 0 (router)
      - 6,091 (own cells)
      - 42,046
+   * - r14_leakage_recovery
+     - hsr_lane
+     - leakage recovery, views; sign-off timing
+     - +10.0 (flow), +15.3 (sign-off)
+     - 0
+     - +14.6 (flow), +14.3 (sign-off)
+     - 
+     - 0 (router)
+     - 4,785
+     - 30,848
+   * - r14_leakage_recovery
+     - hsr
+     - leakage recovery, views
+     - +10.0 (flow)
+     - 0
+     - +11.0 (flow)
+     - 
+     - 0 (router)
+     - 74,634
+     - 67,649
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r03_input_ring.rst, r04_first_routing.rst, r05_top_spine.rst,
 r06_top_timing.rst, r08_top_signoff.rst, r11_mutants.rst (bench and
-mutants checks only, so it has no row above), r12_top_cells_and_clocks.rst
-and r13_spine_mesh.rst. The figures that the sign-off
+mutants checks only, so it has no row above), r12_top_cells_and_clocks.rst,
+r13_spine_mesh.rst and r14_leakage_recovery.rst. The figures that the sign-off
 command records are in signoff.csv.
