@@ -9,7 +9,8 @@ the first fixes had changed its architecture, and those cases follow in a
 second table.
 
 Tests are named by the testbench's runs (workload, random, resets, capacity,
-passes, corners, drift, backpressure, config) and flow checks by their reports.
+passes, corners, drift, backpressure, config, depths, latency) and flow checks
+by their reports.
 Their outcomes are recorded in runs/, not here.
 
 First review
@@ -69,7 +70,7 @@ First review
      - At most 11 cycles of overhead per pass, including the result transfer,
        a one-row result register per lane, and ``LIST_DEPTH`` chosen with the
        workload figure at that depth.
-     - workload, and drift
+     - workload, drift, and latency
    * - 7
      - The depth adder, clamp and 37-bit compare in one loop take about
        1,500 ps in RVT at SS, and all-SLVT slices would be about 48% of the
