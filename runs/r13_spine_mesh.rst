@@ -51,22 +51,28 @@ grid builder accepts; the rails' stacks then hold 5 cuts a via.
    * - top, same flow otherwise
      - r12
      - r13
+     - final grid, before recovery
    * - global route, edges over capacity
      - 9, by 1 track each
      - 10, by 1 track each
+     - 13, by 1 track each
    * - setup / hold at the routed stage
      - +61.9 / +6.3 ps
      - +79.2 / +6.1 ps
+     - +96.2 / +6.1 ps
    * - detailed route violations
+     - 0
      - 0
      - 0
    * - static drop (sign-off's ir check alone)
      - VDD 1.50%, VSS 2.16%
      - VDD 1.45%, VSS 1.76%
+     - VDD 1.61%, VSS 1.83%
 
 The worst points moved from a memory clock buffer at ``u_bank4``'s pin edge
-(r12, VSS) to ``u_bank1``'s (r13), both in the strip of hold buffers before
-the west bank column. The M5 via sites of the mesh are the same generated
+(r12, VSS) to ``u_bank1``'s (r13 and the final grid), both in the strip of
+hold buffers before the west bank column. The final grid's narrower M5 gives
+back a little of r13's gain. The M5 via sites of the mesh are the same generated
 via that the lane's grid uses (there 2 cuts a crossing), so the final
 sign-off's DRC judges no new kind of via. Run r13 was not signed off in full;
 its grid, with the narrower M5, went into the final run.
