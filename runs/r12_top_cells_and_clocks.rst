@@ -127,7 +127,7 @@ plus the lane's own mean insertion (208.6 ps at SS).
    * - lanes' registers against the top's mean
      - -4.0 to +22.5
      - -4.0 to +8.6
-     - see the final run
+     - -10.1 to +10.2 (run r15)
 
 Two causes were found. ``aclk`` is delayed at its root until its registers'
 mean arrival matches ``clk``'s. Each delay buffer was inserted at the port,

@@ -3,20 +3,20 @@ hsr,bench_tile_cycles,128
 hsr,bench_tile_cycles_four_heavy,128
 hsr,bench_tile_cycles_one_heavy,128
 hsr,bench_tile_cycles_two_spans,128
-hsr,cell_area_um2,8571.35
+hsr,cell_area_um2,6032.17
 hsr,core_area_um2,115617
 hsr,die_area_um2,118394
 hsr,excepted_endpoints,442
 hsr,exceptions,10
-hsr,hold_slack_ns,0.011464
+hsr,hold_slack_ns,0.007563
 hsr,max_delays_ns,2.829
 hsr,multicycles,3
 hsr,period_ns,0.943
-hsr,power_mw,128.499
-hsr,setup_slack_ns,0.026537
+hsr,power_mw,125.718
+hsr,setup_slack_ns,0.015266
 hsr,synth_cells,25993
 hsr,timed_endpoints,31850
-hsr,wire_length_um,1.02852e+06
+hsr,wire_length_um,916427
 hsr_lane,bench_tile_cycles,128
 hsr_lane,bench_tile_cycles_four_heavy,128
 hsr_lane,bench_tile_cycles_one_heavy,128
@@ -26,10 +26,10 @@ hsr_lane,core_area_um2,7233.55
 hsr_lane,die_area_um2,7576.93
 hsr_lane,excepted_endpoints,0
 hsr_lane,exceptions,4
-hsr_lane,hold_slack_ns,0.012935
+hsr_lane,hold_slack_ns,0.014312
 hsr_lane,period_ns,0.943
-hsr_lane,power_mw,5.49763
-hsr_lane,setup_slack_ns,0.04991
+hsr_lane,power_mw,5.4634
+hsr_lane,setup_slack_ns,0.015336
 hsr_lane,synth_cells,26775
 hsr_lane,timed_endpoints,25352
 hsr_lane,wire_length_um,133410
