@@ -1116,8 +1116,9 @@ for its register, its wire and any logic next to them. The lane's constraints
 therefore set 377 ps of input and output delay on every signal port, which
 leaves 943 - 377 - 28 = 538 ps inside the lane for the path between its pin and
 its register. The estimate leaves the top about 165 ps on its worst route.
-Flat timing across the hierarchy on run r08 meets setup with 31.8 ps at SS and
-hold with 10.5 ps at FF, so the split holds.
+Flat timing across the hierarchy on run r15 meets setup with 15.3 ps at SS and
+hold with 7.6 ps at FF, and the worst paths into and out of the lanes keep
+more than 77 ps of setup and 46 ps of hold, so the split holds.
 
 Loops
 ~~~~~
