@@ -110,6 +110,62 @@ The chip's side of each interface must stay within the input and output delays
 that the specification (Timing budgets) assumes, counted from the mean clock
 arrival.
 
+The block was signed off with these port delays, counted from the mean clock
+arrival at its registers, and with minimum input and output delays of 0. The
+SDC of each mode in the hand-off views states them as numbers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - mode
+     - clock
+     - input delay
+     - output delay
+   * - ``spn_*``
+     - ``func``
+     - ``clk``
+     - 380 ps
+     - 380 ps (``spn_ready``)
+   * - ``res_*``
+     - ``func``
+     - ``clk``
+     - 470 ps (``res_ready``)
+     - 470 ps
+   * - ``s_axi_*``
+     - ``func``
+     - ``aclk``
+     - 850 ps
+     - 850 ps
+   * - ``scan_in``, ``scan_out``
+     - ``shift`` (both clocks at 10 ns)
+     - ``clk`` or ``aclk``
+     - 3 ns
+     - 3 ns
+
+``rst_n`` must be held low for at least 16 cycles of ``clk`` and ``aresetn``
+for at least 16 cycles of ``aclk``.
+
+The 37 scan chains, as stitched at the top and flushed on the final netlist
+(run r15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - stages
+   * - ``scan_in[0]`` to ``scan_in[31]``, four through each lane
+     - ``clk``
+     - 1,550 (24 chains) or 1,551 (8), each with the two plain registers at its
+       pins
+   * - ``scan_in[32]`` to ``scan_in[35]``
+     - ``clk``
+     - 1,630 (one) or 1,631 (three)
+   * - ``scan_in[36]``
+     - ``aclk``
+     - 119
+
 Layers and power
 ----------------
 
