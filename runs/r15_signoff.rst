@@ -121,8 +121,10 @@ channels of 8.64 um with no cell, and the clock trees at SS and FF:
    * - lanes' registers against the top's mean
      - -10.1 to +10.2 ps
 
-Then ``signoff run ... --release`` ran on each level on the same build; its
-verdicts are below.
+Then ``signoff run signoff/NAME.toml --release`` ran on each level on the
+same build, lane first. With the release bars (no open item, the lane's own
+bench not counted) the lane gives SIGNOFF PASS with 28 checks and the top
+SIGNOFF PASS with 30 checks; their check lines close the excerpt.
 
 Not checked by any run: crosstalk and noise (no analysis in the flow or the
 sign-off command, and the top's repair no longer buffers against it), and

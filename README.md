@@ -14,7 +14,7 @@ times, and the top `hsr` with ten SRAMs.
 
 **Release 1.0. Both levels are signed off**: on a fresh clone of commit
 `bd07b59` with an empty build folder, `make signoff` gave SIGNOFF PASS for the
-lane and for the top, and every one of the project's own checks passed (run
+lane and for the top, the release bars (`--release`) passed at both levels, and every one of the project's own checks passed (run
 r15, [runs/r15_signoff.rst](runs/r15_signoff.rst); excerpt in
 `runs/excerpts/signoff_r15.txt`). Every figure below comes from that run
 unless the row names another. `signoff/pending` is empty. Runs are recorded
@@ -51,8 +51,8 @@ rest on the macros' typical-only views, scaled per corner, and are
 estimates. Six mutants of the top and four of the lane survive; they hold a
 clock gate open, which costs only power, hold a result bit that is always 0
 at 0, or change nothing that reaches a port, and the check's proof does not
-settle them (run r11). The release verdicts of `signoff run ... --release`
-are in run r15's record. The tools that the project needs are listed in
+settle them (run r11). On the same build, `signoff run ... --release` gives
+SIGNOFF PASS at both levels (lane 28 checks, top 30). The tools that the project needs are listed in
 [tools/README.rst](tools/README.rst).
 
 ## Building
