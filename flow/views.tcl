@@ -42,7 +42,7 @@ if {$view in {ss tt ff}} {
 }
 
 # Constraints of one mode as numbers, with port delays from this layout's
-# mean clock arrival at SS, so that they read without the sign-off helper
+# mean clock arrival at SS, so that they read without the sign-off command's script
 if {$view in {func shift}} {
     source $platform_dir/setRC.tcl
     read_spef $build_dir/final.spef
