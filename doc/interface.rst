@@ -206,6 +206,10 @@ written. One write and one read may be in progress at once.
 Registers
 ~~~~~~~~~
 
+The top has two revisions. Revision 1 is release 1.0, and revision 2 (release
+1.1) adds the per-lane overflow bits of ``STATUS`` and a new ``ID``. Ports,
+timing and every other register are the same in both.
+
 .. list-table::
    :header-rows: 1
 
@@ -219,8 +223,8 @@ Registers
      - ``ID``
      - [31:0]
      - RO
-     - 0x48535201
-     - block identification
+     - 0x48535201 (revision 1), 0x48535202 (revision 2)
+     - block identification and revision
    * - 0x04
      - ``CTRL``
      - [0] ``enable``
@@ -235,9 +239,10 @@ Registers
      - depth at which every sample starts a tile
    * - 0x0C
      - ``STATUS``
-     - [0] ``idle``, [7:4] ``in_flight``, [8] ``overflow``, [9] ``core_reset``
-     - RO, RO, W1C, W1C
-     - 1, 0, 0, 0
+     - [0] ``idle``, [7:4] ``in_flight``, [8] ``overflow``, [9] ``core_reset``,
+       and in revision 2 [23:16] ``lane_overflow``
+     - RO, RO, W1C, W1C, W1C
+     - 1, 0, 0, 0, 0
      - see below
    * - 0x10
      - ``TILES``
@@ -267,10 +272,14 @@ Registers
 Unlisted bits read 0 and ignore writes. Unmapped addresses answer OKAY and read
 0. ``in_flight`` counts tiles whose first beat has been accepted and whose last
 result beat has not left; ``idle`` is 1 exactly when ``in_flight`` is 0.
-``overflow`` is set when a span is dropped. ``core_reset`` is set while the
-``clk`` domain is in reset, so software can see that ``rst_n`` has acted. The
-counters wrap at 2^32. The counters, ``in_flight``, ``idle`` and ``overflow``
-live on ``clk`` and clear while ``rst_n`` is low. ``ID``, ``CTRL``,
+``overflow`` is set when a span is dropped. In revision 2, bit 16 + n of
+``STATUS`` (``lane_overflow[n]``) is set by the same drop when the span was
+bound for lane n's bank, that is for a row r with r mod 8 = n. Software reads it
+to find which lane's rows overflowed, and each bit is cleared on its own by
+writing 1 to it. In revision 1 these bits read 0. ``core_reset`` is set while
+the ``clk`` domain is in reset, so software can see that ``rst_n`` has acted.
+The counters wrap at 2^32. The counters, ``in_flight``, ``idle``, ``overflow``
+and ``lane_overflow`` live on ``clk`` and clear while ``rst_n`` is low. ``ID``, ``CTRL``,
 ``CLEAR_DEPTH`` and ``core_reset`` live on ``aclk`` and take their reset values
 while ``aresetn`` is low.
 
@@ -288,7 +297,9 @@ Requests that meet
 - Events in one cycle all count. ``SPANS`` counts every present span of a beat,
   and ``PASSES`` counts the ``extra_pass`` pulses of all lanes in that cycle.
 - A write of 1 to ``overflow`` in the same cycle as a drop: the bit stays set
-  (the set wins). Likewise for ``core_reset`` while the core is in reset.
+  (the set wins). Likewise for ``core_reset`` while the core is in reset, and
+  for a ``lane_overflow`` bit in the same cycle as a drop in that lane's bank.
+  A write of 1 to one ``lane_overflow`` bit leaves the other bits as they are.
 - A counter event in the cycle in which ``rst_n`` acts: the counter clears.
   No event is counted from the fall of ``rst_n`` until the ``clk`` domain has
   left reset, so every counter reads 0 after the reset.
@@ -313,7 +324,8 @@ of which it has not seen ``res_last``. The integration notes require ``rst_n``
 to reset the rasterizer's output stage and dispatch's input stage too;
 ``core_reset`` tells software that it happened.
 
-``aresetn`` alone returns ``CTRL`` and ``CLEAR_DEPTH`` to their reset values.
+``aresetn`` alone returns ``CTRL`` and ``CLEAR_DEPTH`` to their reset values,
+and leaves ``overflow`` and ``lane_overflow`` as they are.
 Tiles in flight are completed with the clear depth they sampled, and because
 ``enable`` is 0 again no new tile is accepted until software sets it.
 
