@@ -98,6 +98,8 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/synth.v
 # Testbench runs, all of them in the simulator
 # tests/tests.mk lists its run targets in TESTS.
 -include tests/tests.mk
+# Revision 2 of the top, its sources, bench runs and ECO
+include eco/eco.mk
 ifeq ($(strip $(TESTS)),)
 test:
 	@echo "no bench runs: tests/tests.mk is missing or lists none in TESTS" >&2; exit 1
