@@ -45,8 +45,8 @@ BLACKBOXES_hsr := hsr_lane
 RESETS_hsr_lane := rst_n
 RESETS_hsr := rst_n aresetn
 
-synth_environment = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
-	RTL_FILES="$(RTL_$(1))" SDC=constraints/$(1).func.sdc \
+synth_environment = DESIGN=$(or $(TOP_$(1)),$(1)) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
+	RTL_FILES="$(RTL_$(1))" SDC=constraints/$(or $(TOP_$(1)),$(1)).func.sdc \
 	BLACKBOXES="$(BLACKBOXES_$(1))" RESETS="$(RESETS_$(1))" LIST_DEPTH="$(LIST_DEPTH)" \
 	STAGES_DIR=$(BUILD)/$(1)/synth_stages
 
@@ -122,32 +122,37 @@ include scripts/checks.mk
 
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-ci-bench:
+ci-bench: eco-source
 	signoff run signoff/hsr_lane.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/ci/bench_hsr_lane
 	signoff run signoff/hsr.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/ci/bench_hsr
+	signoff run signoff/$(ECO).toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/ci/bench_$(ECO)
 
 ci-flow: place-hsr_lane floorplan-check-hsr_lane
 
 ci-equivalence: equivalence equivalence-placed
 
-ci-early: $(BUILD)/hsr_lane/5_scan_stitch.def $(BUILD)/hsr/synth.v
+ci-early: $(BUILD)/hsr_lane/5_scan_stitch.def $(BUILD)/hsr/synth.v $(BUILD)/$(ECO)/synth.v
 	signoff run signoff/hsr_lane.toml -j $(THREADS) --early $(BUILD)/hsr_lane/5_scan_stitch.def --out $(BUILD)/ci/early_hsr_lane
 	signoff run signoff/hsr.toml -j $(THREADS) --early $(BUILD)/hsr/synth.v --out $(BUILD)/ci/early_hsr
+	signoff run signoff/$(ECO).toml -j $(THREADS) --early $(BUILD)/$(ECO)/synth.v --out $(BUILD)/ci/early_$(ECO)
 
 ci: ci-bench ci-flow ci-equivalence ci-early
 
 # Full sign-off
 # Both levels are built through leakage recovery to their hand-off views,
-# the lane first, since its recovered views feed the top's layout. Each level
+# the lane first, since its recovered views feed the top's layout, and
+# revision 2 of the top is built from the released top by its ECO. Each level
 # is then judged, the lane before the top, whose check of levels reads the
 # lane's run. Each run records its figures in runs/signoff.csv. The project's
 # own checks run after them, whatever their verdicts, and any failure fails
 # the target.
-signoff: views
+signoff: views views-$(ECO)
 	@status=0; \
 	signoff run signoff/hsr_lane.toml -j $(THREADS) --record --out $(BUILD)/signoff/hsr_lane || status=1; \
 	signoff run signoff/hsr.toml -j $(THREADS) --record --out $(BUILD)/signoff/hsr || status=1; \
+	signoff run signoff/$(ECO).toml -j $(THREADS) --record --out $(BUILD)/signoff/$(ECO) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-$(ECO) || status=1; \
 	exit $$status
 
 # Layout of both levels to their hand-off views

@@ -197,6 +197,20 @@ set routed_stage 9_eco
 set eco_slew_limit 288
 set eco_cell_delay 60
 
+# Functional ECO on the released database
+# New and changed registers meet hold at FF by the recovery stage's margin.
+set eco_hold_margin 7
+set eco_hold_buffer BUFx2_ASAP7_75t_R
+# Start nets that reach new cells further than this (um) get a buffer for
+# the new branch.
+set eco_branch_distance 10
+set eco_branch_buffer BUFx4_ASAP7_75t_R
+# New flip-flops within this distance (um) share a leaf buffer, up to the
+# group size.
+set eco_clock_buffer BUFx4_ASAP7_75t_L
+set eco_clock_group_distance 20
+set eco_clock_group_size 8
+
 # Finish
 set filler_cells {
     FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

@@ -143,7 +143,7 @@ $(BUILD)/%/gds.stamp: $(BUILD)/%/final.def $$(GDS_LEFS_$$*) $$(GDS_LAYOUTS_$$*) 
 $(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp
 	@echo "gds of $*"
 	@mkdir -p $(@D)/logs
-	@DESIGN=$* BUILD_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) GDS_LEFS="$(KIT_LEFS) $(GDS_LEFS_$*)" \
+	@DESIGN=$(or $(TOP_$*),$*) BUILD_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) GDS_LEFS="$(KIT_LEFS) $(GDS_LEFS_$*)" \
 		GDS_LAYOUTS="$(KIT_GDS) $(GDS_LAYOUTS_$*)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY_$*)" \
 		$(PYTHON_EXE) flow/gds.py > $(@D)/logs/gds.log 2>&1 || { tail -30 $(@D)/logs/gds.log; exit 1; }
 

@@ -1,11 +1,13 @@
 #!/bin/bash
 # Flat timing of the top with its lanes, at SS for setup and FF for hold
-# Usage: flat_timing.sh BUILD OUT_DIR
+# Usage: flat_timing.sh BUILD OUT_DIR [TOP_LEVEL], the top's folder under BUILD
+# being hsr unless given
 
 set -uo pipefail
 
 build=$1
 out_dir=$2
+top_level=${3:-hsr}
 mkdir -p "$out_dir"
 lane_lef=$build/hsr_lane/hsr_lane.lef
 kit_lefs="$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef $FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
@@ -43,7 +45,7 @@ inputs() {
 
 status=0
 for corner in SS FF; do
-    top=$(inputs hsr $corner) || { echo "FAIL"; exit 1; }
+    top=$(inputs $top_level $corner) || { echo "FAIL"; exit 1; }
     lane=$(inputs hsr_lane $corner) || { echo "FAIL"; exit 1; }
     read -r top_netlist top_spef top_source <<< "$top"
     read -r lane_netlist lane_spef lane_source <<< "$lane"
@@ -52,7 +54,7 @@ for corner in SS FF; do
 
     propagated=$([ "$top_source" = placed ] && echo 0 || echo 1)
     log=$out_dir/flat_$corner.log
-    CHECK_CORNER=$corner CHECK_PROPAGATED=$propagated TOP_NETLIST=$top_netlist TOP_SPEF=$top_spef \
+    CHECK_SIGNOFF_REPORT=$build/signoff/$top_level/report.json CHECK_CORNER=$corner CHECK_PROPAGATED=$propagated TOP_NETLIST=$top_netlist TOP_SPEF=$top_spef \
         LANE_NETLIST=$lane_netlist LANE_SPEF=$lane_spef \
         sta -no_init -no_splash -threads "${THREADS:-4}" -exit scripts/flat_timing.tcl > "$log" 2>&1
     result=$?

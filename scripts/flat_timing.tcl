@@ -79,6 +79,9 @@ if {$worst < 0} {
 
 # The top's own sign-off run, which times each lane by its Liberty view
 set report build/signoff/hsr/report.json
+if {[info exists ::env(CHECK_SIGNOFF_REPORT)]} {
+    set report $::env(CHECK_SIGNOFF_REPORT)
+}
 if {[file exists $report]} {
     package require json
     set fp [open $report]
