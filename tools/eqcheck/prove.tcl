@@ -26,6 +26,10 @@ foreach flavour {RVT LVT SLVT} {
         lappend libraries {*}[glob $nldm/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]
     }
 }
+# The top's memories are compared at their pins
+if {[setting BLACKBOXES] ne ""} {
+    lappend libraries $nldm/fakeregfile_128x64.lib $nldm/fakeram7_64x256.lib
+}
 
 # Reference without the scan outputs, which the RTL only ties low
 set reference [list gatesyn ref --top $design --threads $threads \
@@ -33,6 +37,9 @@ set reference [list gatesyn ref --top $design --threads $threads \
     -o $work/in/reference.v]
 foreach library $libraries {
     lappend reference --lib $library
+}
+foreach module [setting BLACKBOXES] {
+    lappend reference --blackbox $module
 }
 if {[setting LIST_DEPTH] ne ""} {
     lappend reference -G LIST_DEPTH=[setting LIST_DEPTH]
@@ -50,6 +57,8 @@ if {![regsub {,\s*scan_out\M} $header {} header]} {
 }
 set text $header[string range $text [expr {$header_end + 1}] end]
 regsub -line {^(\s*)output(\s+\[[0-9:]+\])?\s+scan_out;} $text {\1wire\2 scan_out;} text
+# A routed netlist holds taps and fillers, which have no logic and no view
+regsub -all -line {^\s*(FILLER|TAPCELL|DECAP)\w*\s+\S+\s*\(\s*\);\n} $text {} text
 set copy [open $work/in/netlist.v w]
 puts -nonewline $copy $text
 close $copy
@@ -67,7 +76,12 @@ foreach line [split [read $findings] \n] {
 close $findings
 
 set template [open [file join $root tools/eqcheck/job.yaml.in]]
+# With several clocks the checker looks for no glitches on clocks and
+# resets, which it can't judge across clocks.
+set clocks [setting CLOCKS clk]
+set control_rule [expr {[llength $clocks] > 1 ? "off" : "on"}]
 set job [string map [list @TOP@ $design @THREADS@ $threads @GOLDEN_X@ $golden_x \
+    @CLOCKS@ "'[join $clocks "', '"]'" @CONTROL_RULE@ $control_rule \
     @LIBERTY@ "'[join $libraries "', '"]'"] [read $template]]
 close $template
 set output [open $work/job.yaml w]
