@@ -98,8 +98,6 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/synth.v
 # Testbench runs, all of them in the simulator
 # tests/tests.mk lists its run targets in TESTS.
 -include tests/tests.mk
-# Revision 2 of the top, its sources, bench runs and ECO
-include eco/eco.mk
 ifeq ($(strip $(TESTS)),)
 test:
 	@echo "no bench runs: tests/tests.mk is missing or lists none in TESTS" >&2; exit 1
@@ -113,6 +111,9 @@ endif
 # The project's own checks: scan flush, reset, flat timing, Vt mix,
 # leakage and physical targets
 include scripts/checks.mk
+
+# Revision 2 of the top: its sources, bench runs, ECO, views and checks
+include eco/eco.mk
 
 # Continuous integration
 # The lock, design, bench, mutants and coverage checks of both levels
@@ -131,7 +132,7 @@ ci-flow: place-hsr_lane floorplan-check-hsr_lane
 
 ci-equivalence: equivalence equivalence-placed
 
-ci-early: $(BUILD)/hsr_lane/5_scan_stitch.def $(BUILD)/hsr/synth.v $(BUILD)/$(ECO)/synth.v
+ci-early: $(BUILD)/hsr_lane/5_scan_stitch.def $(BUILD)/hsr/synth.v $(BUILD)/hsr_rev2/synth.v
 	signoff run signoff/hsr_lane.toml -j $(THREADS) --early $(BUILD)/hsr_lane/5_scan_stitch.def --out $(BUILD)/ci/early_hsr_lane
 	signoff run signoff/hsr.toml -j $(THREADS) --early $(BUILD)/hsr/synth.v --out $(BUILD)/ci/early_hsr
 	signoff run signoff/$(ECO).toml -j $(THREADS) --early $(BUILD)/$(ECO)/synth.v --out $(BUILD)/ci/early_$(ECO)
@@ -146,7 +147,7 @@ ci: ci-bench ci-flow ci-equivalence ci-early
 # lane's run. Each run records its figures in runs/signoff.csv. The project's
 # own checks run after them, whatever their verdicts, and any failure fails
 # the target.
-signoff: views views-$(ECO)
+signoff: views views-hsr_rev2
 	@status=0; \
 	signoff run signoff/hsr_lane.toml -j $(THREADS) --record --out $(BUILD)/signoff/hsr_lane || status=1; \
 	signoff run signoff/hsr.toml -j $(THREADS) --record --out $(BUILD)/signoff/hsr || status=1; \

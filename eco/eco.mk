@@ -59,7 +59,7 @@ $(ECO_TESTS): test-rev2-%: $(BUILD)/tests/rev2_files.f
 	else echo "FAIL rev2 $* (exit $$status): $$last"; grep -m5 -E 'ERROR|Error|error' $$log; exit 1; fi
 
 test-rev2: $(ECO_TESTS)
-TESTS += $(ECO_TESTS)
+test: $(ECO_TESTS)
 
 # Synthesis of revision 2
 # The same script and settings as the released top, on the patched RTL. The
@@ -192,3 +192,17 @@ gds-$(ECO): $(BUILD)/$(ECO)/final.gds ;
 .PHONY: frozen-except
 frozen-except: $(BUILD)/$(ECO)/final.odb
 	tclsh flow/frozen_except.tcl $(BUILD)/$(ECO)/reports/eco_changes.rpt signoff/$(ECO).frozen.toml
+
+# Equivalence of the ECO's routed netlist with revision 2's RTL, the lane
+# and the memories compared at their pins
+.PHONY: equivalence-$(ECO)
+.PRECIOUS: $(BUILD)/$(ECO)/equivalence.stamp
+$(BUILD)/$(ECO)/equivalence.stamp: $(BUILD)/$(ECO)/final.v FORCE
+	$(call stamp,$(ECO_RTL) $< $(EQUIV_INPUTS),"$(EQUIV_VERSION)")
+$(BUILD)/$(ECO)/equivalence.pass: $(BUILD)/$(ECO)/equivalence.stamp
+	@rm -f $@
+	@$(call synth_environment,$(ECO)) CLOCKS="clk aclk" $(EQUIV) $(BUILD)/$(ECO)/final.v \
+		> $(@D)/equivalence.log 2>&1 || { tail -20 $(@D)/equivalence.log; exit 1; }
+	@tail -1 $(@D)/equivalence.log
+	@touch $@
+equivalence-$(ECO): $(BUILD)/$(ECO)/equivalence.pass

@@ -1,4 +1,4 @@
-include = ["signoff/hsr.limits.toml", "signoff/hsr.common.toml"]
+include = ["signoff/hsr.limits.toml", "signoff/hsr.common.toml", "signoff/hsr_rev2.frozen.toml"]
 design = "designs/hsr_rev2.json"
 related_clocks = [["clk", "aclk"]]
 
@@ -15,9 +15,8 @@ synth = "$top/synth.v"
 def = "$top/final.def"
 gds = "$top/final.gds"
 
-# Against the released top's final layout
+# Against the released top's final layout. The exceptions, the cells that
+# the ECO removed, are in hsr_rev2.frozen.toml.
 [frozen]
 start = "$release/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fillers are taken out only where the new cells are placed, and the gaps left are filled again"
