@@ -161,10 +161,27 @@ The 37 scan chains, as stitched at the top and flushed on the final netlist
        pins
    * - ``scan_in[32]`` to ``scan_in[35]``
      - ``clk``
-     - 1,630 (one) or 1,631 (three)
+     - 1,630 (one) or 1,631 (three); in revision 2, ``scan_in[32]`` has 1,647
    * - ``scan_in[36]``
      - ``aclk``
-     - 119
+     - 119; 127 in revision 2
+
+Revision 2 (release 1.1)
+------------------------
+
+Revision 2 of the top adds per-lane overflow bits to ``STATUS`` and reads
+``ID`` as 0x48535202 (interface, Registers). It was made as an ECO on the
+layout of release 1.0, and for the chip it differs from release 1.0 only in
+these points:
+
+- ``scan_in[32]`` passes 16 more flip-flops and ``scan_in[36]`` 8 more, so the
+  tester's chain lengths change as in the table above. The chains still
+  invert once per stage.
+- The views are new files of the same names, in ``build/hsr_rev2/views/``
+  (``make views-hsr_rev2``). Ports, pin shapes and order, outline, supply
+  pins, port budgets and modes are those of release 1.0, and the lanes are
+  the same layout.
+- Software that tells the revisions apart reads ``ID``.
 
 Layers and power
 ----------------

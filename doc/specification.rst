@@ -383,7 +383,12 @@ Configuration
 An AXI4-Lite slave on ``aclk`` holds ``ID``, ``CTRL``, ``CLEAR_DEPTH`` and
 ``STATUS.core_reset``. The counters, ``in_flight``, ``idle`` and ``overflow``
 live on ``clk``, beside the events that they count, so a one-cycle event is
-never missed. Because ``aclk`` is ``clk`` divided by two with aligned edges,
+never missed. Revision 2 of the top adds ``STATUS.lane_overflow``, eight
+sticky bits on ``clk`` beside ``overflow``, each set by its bank writer's drop
+strobe. A write of 1 to a bit is registered on ``aclk`` for one ``aclk`` cycle,
+and the ``clk`` side clears the bit in the first ``clk`` cycle of that strobe
+only, as for ``overflow``, so a drop in that cycle still sets it. Revision 2
+reads ``ID`` as 0x48535202. Because ``aclk`` is ``clk`` divided by two with aligned edges,
 every path between the two sides is an ordinary synchronous path of one
 ``clk`` period, and no synchronizer is needed. The core reads ``enable``
 between tiles and samples ``CLEAR_DEPTH`` at a tile's first beat. The

@@ -113,8 +113,8 @@ eco-$(ECO): $(BUILD)/$(ECO)/final.odb
 DB_$(ECO) ?= $(BUILD)/$(ECO)/final.odb
 ECO_NETLIST = $(or $(wildcard $(BUILD)/signoff/$(ECO)/layout/final.v),$(BUILD)/$(ECO)/final.v)
 
-own-checks-$(ECO): scan-flush-$(ECO) reset-x-check-$(ECO) flat-timing-$(ECO) vt-mix-$(ECO) leakage-$(ECO) \
-	physical-targets-$(ECO)
+own-checks-$(ECO): equivalence-$(ECO) scan-flush-$(ECO) reset-x-check-$(ECO) flat-timing-$(ECO) vt-mix-$(ECO) \
+	leakage-$(ECO) physical-targets-$(ECO)
 
 scan-flush-$(ECO):
 	@SIM="$(SIM)" scripts/scan_flush.sh $(CHECKS_DIR)/scan_flush_$(ECO) \
@@ -206,3 +206,12 @@ $(BUILD)/$(ECO)/equivalence.pass: $(BUILD)/$(ECO)/equivalence.stamp
 	@tail -1 $(@D)/equivalence.log
 	@touch $@
 equivalence-$(ECO): $(BUILD)/$(ECO)/equivalence.pass
+
+# Picture of the changed area, new cells highlighted
+ECO_PICTURE_CELLS = eco_* u_status.lane_overflow* u_status.clear_lane_seen* u_config.clear_lane_overflow*
+doc/images/hsr_rev2_eco.png: $(BUILD)/$(ECO)/final.def scripts/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 PICTURE_LEFS="$(PICTURE_LEFS_hsr)" \
+		PICTURE_HIGHLIGHT="$(ECO_PICTURE_CELLS)" PICTURE_MARGIN=5 \
+		openroad -no_init -no_splash -exit scripts/picture.tcl > $(BUILD)/$(ECO)/picture.log 2>&1
+pictures: doc/images/hsr_rev2_eco.png

@@ -146,7 +146,9 @@ foreach register $eco_registers {
     if {![regexp {^DFFHQN(x[1-4])_ASAP7_75t_(R|L|SL)$} $master -> drive vt]} {
         error "$name is a $master, which has no scan twin here"
     }
-    set inst [odb::dbInst_create $block [$db findMaster SDFH${drive}_ASAP7_75t_$vt] $name]
+    # Bus bits are escaped as in the start database's register names, which
+    # the extracted parasitics and sign-off follow
+    set inst [odb::dbInst_create $block [$db findMaster SDFH${drive}_ASAP7_75t_$vt] [string map {[ \\[ ] \\]} $name]]
     dict set created_cells $name $inst
     foreach entry $pins {
         lassign $entry pin source
@@ -971,6 +973,7 @@ puts "ECO: $hold_buffers hold buffers"
 # Fillers go back after routing, as at the finish of the flow
 check_placement -verbose
 filler_placement -prefix ECO_FILLER_ $filler_cells
+global_connect
 puts "ECO: [llength $added_insts] cells added, [llength $removed_cells] removed, [dict size $touched] nets routed again"
 check_antennas -report_file $build_dir/reports/eco_antennas.rpt
 
