@@ -20,3 +20,25 @@ gds = "$top/final.gds"
 [frozen]
 start = "$release/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# Size of the change, about a tenth over run r16's figures, so that a rebuild
+# that grows the change is seen (runs/r16_rev2_eco.rst)
+[[goal]]
+figure = "cells_added"
+max = 220
+
+[[goal]]
+figure = "cells_removed"
+max = 49
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 650

@@ -70,7 +70,11 @@ level off. The test command is `make test`.
 | `make place-hsr` | both levels through placement and scan stitching |
 | `make floorplan-check-hsr` | floorplan and scan targets on the top's placed design |
 | `make views` | both levels to GDS, with the top's ECO stage and leakage recovery at both levels, and the hand-off views in `build/LEVEL/views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode; see doc/integration.rst) |
-| `make signoff` | `make views` from a clean checkout, then the sign-off command on the lane and the top, which records its figures, and the project's own checks |
+| `make signoff` | `make views` and revision 2's ECO and views from a clean checkout, then the sign-off command on the lane, the release 1.0 top and the revision 2 top, which records their figures, and the project's own checks of both tops |
+| `make eco-hsr_rev2` | revision 2: the patched RTL and bench under `build/eco/hsr_rev2`, its synthesis, and the ECO on the released top's final database |
+| `make views-hsr_rev2` | revision 2's GDS and hand-off views in `build/hsr_rev2/views` |
+| `make test-rev2` | every testbench run on revision 2 (also part of `make test`) |
+| `make own-checks-hsr_rev2` | equivalence of the ECO's netlist and the own checks on revision 2 |
 | `make recovery-figures` | Vt mix and leakage at TT of each level before and after leakage recovery |
 | `make cell-kinds` | each level's placed cells by the step that added them |
 | `make ci` | what `.ci/run` checks on every landing |
@@ -85,7 +89,8 @@ them changes.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog of both levels, one module per file |
+| `rtl/` | SystemVerilog of both levels, one module per file (release 1.0) |
+| `eco/` | revision 2 of the top: RTL and bench patches, and its make rules |
 | `sim/` | simulation models of the two memory macros |
 | `tb/` | reference model and self-checking testbench |
 | `designs/` | design descriptions for the sign-off command |
