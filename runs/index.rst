@@ -251,10 +251,50 @@ estimated from placement and ideal clocks.
      - 0
      - 6,032 (own cells)
      - 41,305
+   * - r16_rev2_eco
+     - hsr_rev2
+     - functional ECO on release 1.0, sign-off of everything but the record
+     - +14.8
+     - 0
+     - +7.6
+     - not reported by the incremental router
+     - 0
+     - 6,052 (own cells)
+     - 41,453
+   * - r17_signoff
+     - hsr_lane
+     - full sign-off from a clean checkout (SIGNOFF PASS)
+     - +15.3
+     - 0
+     - +14.3
+     - 
+     - 0
+     - 4,745
+     - 30,848
+   * - r17_signoff
+     - hsr
+     - full sign-off from a clean checkout (SIGNOFF PASS)
+     - +15.3
+     - 0
+     - +7.6
+     - 6 edges by 1
+     - 0
+     - 6,032 (own cells)
+     - 41,305
+   * - r17_signoff
+     - hsr_rev2
+     - full sign-off from a clean checkout (SIGNOFF PASS)
+     - +14.8
+     - 0
+     - +7.6
+     - not reported by the incremental router
+     - 0
+     - 6,052 (own cells)
+     - 41,453
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r03_input_ring.rst, r04_first_routing.rst, r05_top_spine.rst,
 r06_top_timing.rst, r08_top_signoff.rst, r11_mutants.rst (bench and
 mutants checks only, so it has no row above), r12_top_cells_and_clocks.rst,
-r13_spine_mesh.rst, r14_leakage_recovery.rst and r15_signoff.rst. The figures that the sign-off
+r13_spine_mesh.rst, r14_leakage_recovery.rst, r15_signoff.rst, r16_rev2_eco.rst and r17_signoff.rst. The figures that the sign-off
 command records are in signoff.csv.

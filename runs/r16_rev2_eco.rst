@@ -10,7 +10,10 @@ top's script (``build/hsr_rev2/synth.v``), and ``flow/functional_eco.tcl``
 builds the difference into the released top's final database
 (``build/hsr/final.odb``, after leakage recovery and fillers). Run r16 is the
 development of that stage on the build of run r15, ending with the stage as
-committed in ``f53e62d`` and ``signoff run signoff/hsr_rev2.toml``.
+committed in ``f53e62d`` and ``signoff run signoff/hsr_rev2.toml``. That run
+passed 30 checks, ``frozen`` among them, and failed only ``record``, since
+``runs/signoff.csv`` had no row for revision 2 yet (a ``--record`` run writes
+it). The goals on the change were added after it, from its figures.
 
 What the ECO carries
 --------------------
@@ -101,13 +104,13 @@ database:
      - revision 2 (``build/hsr_rev2``)
    * - setup at SS, sign-off
      - +15.3 ps
-     - SETUP_AFTER
+     - +14.8 ps
    * - hold at FF, sign-off
      - +7.6 ps
-     - HOLD_AFTER
+     - +7.6 ps
    * - static drop VDD / VSS, sign-off
      - 1.51% / 2.08%
-     - IR_AFTER
+     - 1.51% / 2.08%
    * - cells placed
      - 41,305
      - 41,453
@@ -120,6 +123,21 @@ database:
    * - flow's worst setup / hold, extracted
      - +10.2 / +7.6 ps
      - +8.6 / +7.4 ps
+
+Sign-off's worst setup path of revision 2 is the ``SPANS`` counter's carry
+from ``u_status.spans[0]`` to ``spans[31]`` (+14.8 ps), whose first net now
+also feeds the new read logic of bit 0. In release 1.0 the worst was
+``u_beat_ring.bank_pointer[3][2]`` to ``u_writer3.token_row_select[0]``
+(+15.3 ps).
+
+The sign-off command's own figures of the change, against the released
+DEF: ``cells_added`` 197, ``cells_removed`` 49, ``cells_moved`` 0,
+``cells_resized`` 0 and ``nets_rerouted`` 582. It counts every net whose wires
+differ, so the router's detours round the new wires count too, where the
+stage counts 333 nets whose wires it removed. The goals in
+``signoff/hsr_rev2.toml`` bound these at about a tenth over (220 added, 49
+removed, none moved or resized, 650 rerouted), so that a rebuild that grows
+the change is seen.
 
 The picture ``doc/images/hsr_rev2_eco.png`` shows the new cells alone, with
 the lanes and memories of the west half: most stand in the spine beside the

@@ -33,3 +33,21 @@ hsr_lane,setup_slack_ns,0.015336
 hsr_lane,synth_cells,26775
 hsr_lane,timed_endpoints,25352
 hsr_lane,wire_length_um,133410
+hsr_rev2,bench_tile_cycles,128
+hsr_rev2,bench_tile_cycles_four_heavy,128
+hsr_rev2,bench_tile_cycles_one_heavy,128
+hsr_rev2,bench_tile_cycles_two_spans,128
+hsr_rev2,cell_area_um2,6052.38
+hsr_rev2,core_area_um2,115617
+hsr_rev2,die_area_um2,118394
+hsr_rev2,excepted_endpoints,442
+hsr_rev2,exceptions,10
+hsr_rev2,hold_slack_ns,0.007566
+hsr_rev2,max_delays_ns,2.829
+hsr_rev2,multicycles,3
+hsr_rev2,period_ns,0.943
+hsr_rev2,power_mw,125.764
+hsr_rev2,setup_slack_ns,0.014846
+hsr_rev2,synth_cells,26062
+hsr_rev2,timed_endpoints,31946
+hsr_rev2,wire_length_um,919695

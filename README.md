@@ -8,43 +8,64 @@ tile leave for shading dispatch as 128 beats of eight samples. The block is
 hardened in ASAP7 at 943 ps as two levels: the lane `hsr_lane`, placed eight
 times, and the top `hsr` with ten SRAMs.
 
-![The routed top of run r15, without its supply straps](doc/images/hsr.png)
+![The routed top of release 1.0 (runs r15 and r17, the same layout), without its supply straps](doc/images/hsr.png)
+
+Release 1.1's ECO placed its new cells in the spine and along the edges
+([doc/images/hsr_rev2_eco.png](doc/images/hsr_rev2_eco.png), new cells alone).
 
 ## Targets and results
 
-**Release 1.0. Both levels are signed off**: on a fresh clone of commit
-`bd07b59` with an empty build folder, `make signoff` gave SIGNOFF PASS for the
-lane and for the top, the release bars (`--release`) passed at both levels, and every one of the project's own checks passed (run
-r15, [runs/r15_signoff.rst](runs/r15_signoff.rst); excerpt in
-`runs/excerpts/signoff_r15.txt`). Every figure below comes from that run
-unless the row names another. `signoff/pending` is empty. Runs are recorded
-in [runs/](runs/index.rst).
+**Release 1.1 and release 1.0 are signed off.** Release 1.0 is the lane and
+the top as first signed off (run r15). Release 1.1 is revision 2 of the top,
+which adds per-lane overflow bits to `STATUS` and reads `ID` as 0x48535202
+(doc/interface.rst), made as an ECO on release 1.0's routed top with the same
+lanes (run r16, [runs/r16_rev2_eco.rst](runs/r16_rev2_eco.rst); the RTL and
+bench change is in `eco/`). On a fresh clone of commit `7a1432e` with an
+empty build folder, `make signoff` rebuilt release 1.0 and the ECO and gave
+SIGNOFF PASS for the lane, the release 1.0 top and the revision 2 top, and
+every one of the project's own checks passed on both tops (run r17,
+[runs/r17_signoff.rst](runs/r17_signoff.rst); excerpt in
+`runs/excerpts/signoff_r17.txt`). Its release 1.0 databases are byte for byte
+those of run r15. Every figure below comes from run r17 unless the row names
+another run. `signoff/pending` is empty. Runs are recorded in
+[runs/](runs/index.rst).
 
-| target | specification | lane (`hsr_lane`) | top (`hsr`) | run |
+| target | specification | lane (`hsr_lane`) | top, release 1.0 (`hsr`) | top, release 1.1 (`hsr_rev2`) |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (27 checks) | PASS (29 checks) | r15 |
-| setup at SS, 943 ps, 28 ps uncertainty, 5% OCV | slack >= 0 | +15.3 ps | +15.3 ps | r15 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | +14.3 ps | +7.6 ps | r15 |
-| flat timing across the levels (own script) | slack >= 0 | | setup +15.3 ps at SS, hold +7.6 ps at FF | r15 |
-| throughput at eight spans per row | <= 128 cycles a tile | | 128; also at two spans per cycle and with one or four heavy lanes | r15 |
-| list depth | 10 to 16 | 13 | | r01 |
-| cells | lane about 26,000, top about 16,000 own (limits 52,000 and 32,000 synthesized) | 26,775 synthesized, 30,848 placed | 25,993 synthesized, 41,305 placed | r15 |
-| die area, fixed at RTL freeze | lane <= 7,577 um2, top <= 118,395 um2 | 7,576.9 um2 (60.48 x 125.28 um) | 118,394 um2 (421.632 x 280.800 um, 1.5015 to 1) | r15 |
-| lane utilization at start | 54% | 53.7% | | r15 |
-| channels between lanes | at most 10 um | | 8.64 um, no cells | r15 |
-| static IR drop, 3% per rail | lane 0.5%, top 2.5% | VDD 0.11%, VSS 0.12% | VDD 1.51%, VSS 2.08% | r15 |
-| Vt mix after leakage recovery | SLVT <= 35%, RVT >= 30% | 0% / 92.2% (from 81.1%) | 0% / 96.3% (from 92.5%) | r15 |
-| leakage at TT, before and after recovery | recorded | 9.22 to 6.41 uW | 8.45 to 7.03 uW of cells, 1,289 uW of memories | r15 |
-| scan | 4 chains a lane, 4 on clk and 1 on aclk at the top | 4 chains flushed | 37 chains flushed | r15 |
-| four-state reset check | no control output unknown after reset | | 551 checks on RTL and netlist, none unknown | r15 |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | 26 of 30, 18 of 20 | r15 |
-| coverage | 90% of lines and branches | 99.4% and 99.2% | 99.7% and 99.0% | r15 |
-| clock tree | port registers within 47 ps (clk) | 31 ps spread, port skew 20 ps | clk spread 53 ps, port skew 19 ps, aclk 17 ps ahead of clk | r15 |
-| slew, capacitance, fanout, clocks | Liberty's and the SDC's limits | pass | pass | r15 |
-| DRC, LVS, routing, grid | clean | clean | clean | r15 |
-| power at the workload, TT | recorded | 5.46 mW | 125.7 mW, lanes included | r15 |
+| sign-off verdict | SIGNOFF PASS | PASS (27 checks) | PASS (29 checks) | PASS (30 checks, `frozen` against 1.0's DEF among them) |
+| setup at SS, 943 ps, 28 ps uncertainty, 5% OCV | slack >= 0 | +15.3 ps | +15.3 ps | +14.8 ps |
+| hold at FF, 8 ps uncertainty | slack >= 0 | +14.3 ps | +7.6 ps | +7.6 ps |
+| flat timing across the levels (own script) | slack >= 0 | | setup +15.3 ps at SS, hold +7.6 ps at FF | setup +14.8 ps at SS, hold +7.6 ps at FF |
+| throughput at eight spans per row | <= 128 cycles a tile | | 128; also at two spans per cycle and with one or four heavy lanes | 128, the same runs |
+| list depth (run r01) | 10 to 16 | 13 | | |
+| cells | lane about 26,000, top about 16,000 own (limits 52,000 and 32,000 synthesized) | 26,775 synthesized, 30,848 placed | 25,993 synthesized, 41,305 placed | 26,062 synthesized, 41,453 placed |
+| size of the ECO (own goals, run r16) | at most 220 cells added, 49 removed, 0 moved or resized, 650 nets rerouted | | | 197 added, 49 removed, 0 moved, 0 resized, 582 nets rerouted |
+| die area, fixed at RTL freeze | lane <= 7,577 um2, top <= 118,395 um2 | 7,576.9 um2 (60.48 x 125.28 um) | 118,394 um2 (421.632 x 280.800 um, 1.5015 to 1) | the same outline and pins |
+| lane utilization at start | 54% | 53.7% | | |
+| channels between lanes | at most 10 um | | 8.64 um, no cells | 8.64 um, no cells |
+| static IR drop, 3% per rail | lane 0.5%, top 2.5% | VDD 0.11%, VSS 0.12% | VDD 1.51%, VSS 2.08% | VDD 1.51%, VSS 2.08% |
+| Vt mix after leakage recovery | SLVT <= 35%, RVT >= 30% | 0% / 92.2% (from 81.1%) | 0% / 96.3% (from 92.5%) | 0% / 96.3% |
+| leakage at TT, before and after recovery | recorded | 9.22 to 6.41 uW | 8.45 to 7.03 uW of cells, 1,289 uW of memories | 7.05 uW of cells after the ECO |
+| scan | 4 chains a lane, 4 on clk and 1 on aclk at the top | 4 chains flushed | 37 chains flushed | 37 chains flushed, two of them longer (doc/integration.rst) |
+| four-state reset check | no control output unknown after reset | | 551 checks on RTL and netlist, none unknown | 551 on the patched RTL and the ECO's netlist, none unknown |
+| equivalence with the RTL (own proof) | proved | proved | | ECO netlist proved equal to revision 2's RTL |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20; the one in the new logic caught |
+| coverage | 90% of lines and branches | 99.4% and 99.2% | 99.7% and 99.0% | 99.7% and 99.0% |
+| clock tree | port registers within 47 ps (clk) | 31 ps spread, port skew 20 ps | clk spread 53 ps, port skew 19 ps, aclk 17 ps ahead of clk | clk spread 56 ps, port skew 24 ps, new flip-flops on three leaf buffers of their own |
+| slew, capacitance, fanout, clocks | Liberty's and the SDC's limits | pass | pass | pass |
+| DRC, LVS, routing, grid | clean | clean | clean | clean |
+| power at the workload, TT | recorded | 5.46 mW | 125.7 mW, lanes included | 125.8 mW |
 
-What stays open or unchecked, with no item failing: crosstalk and noise are
+Release 1.1 leaves these open: the cone finder of the ECO compares by
+simulated signatures, so only the final proof of the routed netlist, which
+passed, shows that it missed nothing; one mutant of 50 landed in the new logic
+(caught); the bench cannot tell a set-wins fault that hits `overflow` and the
+lane bits alike from a drop a cycle later, as for `overflow` in release 1.0;
+setup of the revision 2 top is 0.4 ps lower than release 1.0's, on the
+`SPANS` counter's carry from bit 0, whose net now also feeds the new read
+logic (run r17).
+
+What stays open or unchecked in both releases, with no item failing: crosstalk and noise are
 analysed by no check of the project or of the sign-off command, and the top's
 repair no longer buffers against them (run r12). Memory paths, power and drop
 rest on the macros' typical-only views, scaled per corner, and are
