@@ -7,7 +7,8 @@ top, laid out the lane and the release 1.0 top to their hand-off views as in
 run r15, built revision 2 by its ECO on the released top's final database
 with its own GDS and views, ran the sign-off command with ``--record`` on the
 lane, the release 1.0 top and the revision 2 top, and ran the project's own
-checks of release 1.0 and of revision 2. All three configurations give
+checks of release 1.0 and of revision 2, in 116 min 47 s. All three
+configurations give
 SIGNOFF PASS and every own check passes. The excerpt is
 ``runs/excerpts/signoff_r17.txt``.
 
@@ -73,7 +74,7 @@ beside its ECO. Revision 2's final DEF is byte for byte that of run r16.
 
 Equivalence of revision 2's routed netlist with its RTL was proved as part of
 its own checks. ``signoff run signoff/hsr_rev2.toml --release`` on this build,
-with the run's rows of ``runs/signoff.csv``, gave RELEASE_VERDICT.
+with the run's rows of ``runs/signoff.csv``, gave SIGNOFF PASS (31 checks, the record among them).
 
 On the same machine, ``.ci/run`` on a clean clone of the same commit passed in
 19 min 10 s, with revision 2's bench, coverage and mutants and its early

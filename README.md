@@ -23,7 +23,8 @@ lanes (run r16, [runs/r16_rev2_eco.rst](runs/r16_rev2_eco.rst); the RTL and
 bench change is in `eco/`). On a fresh clone of commit `7a1432e` with an
 empty build folder, `make signoff` rebuilt release 1.0 and the ECO and gave
 SIGNOFF PASS for the lane, the release 1.0 top and the revision 2 top, and
-every one of the project's own checks passed on both tops (run r17,
+every one of the project's own checks passed on both tops; `signoff run
+signoff/hsr_rev2.toml --release` on that build also passed (run r17,
 [runs/r17_signoff.rst](runs/r17_signoff.rst); excerpt in
 `runs/excerpts/signoff_r17.txt`). Its release 1.0 databases are byte for byte
 those of run r15. Every figure below comes from run r17 unless the row names
