@@ -73,7 +73,7 @@ rest on the macros' typical-only views, scaled per corner, and are
 estimates. Six mutants of the top and four of the lane survive; they hold a
 clock gate open, which costs only power, hold a result bit that is always 0
 at 0, or change nothing that reaches a port, and the check's proof does not
-settle them (run r11). On the same build, `signoff run ... --release` gives
+settle them (run r11). On run r15's build, `signoff run ... --release` gave
 SIGNOFF PASS at both levels (lane 28 checks, top 30). The tools that the project needs are listed in
 [tools/README.rst](tools/README.rst).
 
