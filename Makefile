@@ -115,6 +115,9 @@ include scripts/checks.mk
 # Revision 2 of the top: its sources, bench runs, ECO, views and checks
 include eco/eco.mk
 
+# Respin of the top on revision 2's RTL: layout, views and checks
+include flow/respin.mk
+
 # Continuous integration
 # The lock, design, bench, mutants and coverage checks of both levels
 # (coverage since RTL freeze), the lane through
@@ -132,28 +135,32 @@ ci-flow: place-hsr_lane floorplan-check-hsr_lane
 
 ci-equivalence: equivalence equivalence-placed
 
-ci-early: $(BUILD)/hsr_lane/5_scan_stitch.def $(BUILD)/hsr/synth.v $(BUILD)/hsr_rev2/synth.v
+ci-early: $(BUILD)/hsr_lane/5_scan_stitch.def $(BUILD)/hsr/synth.v $(BUILD)/hsr_rev2/synth.v $(BUILD)/hsr_respin/synth.v
 	signoff run signoff/hsr_lane.toml -j $(THREADS) --early $(BUILD)/hsr_lane/5_scan_stitch.def --out $(BUILD)/ci/early_hsr_lane
 	signoff run signoff/hsr.toml -j $(THREADS) --early $(BUILD)/hsr/synth.v --out $(BUILD)/ci/early_hsr
 	signoff run signoff/$(ECO).toml -j $(THREADS) --early $(BUILD)/$(ECO)/synth.v --out $(BUILD)/ci/early_$(ECO)
+	signoff run signoff/$(RESPIN).toml -j $(THREADS) --early $(BUILD)/$(RESPIN)/synth.v --out $(BUILD)/ci/early_$(RESPIN)
 
 ci: ci-bench ci-flow ci-equivalence ci-early
 
 # Full sign-off
 # Both levels are built through leakage recovery to their hand-off views,
 # the lane first, since its recovered views feed the top's layout, and
-# revision 2 of the top is built from the released top by its ECO. Each level
+# revision 2 of the top is built from the released top by its ECO, and the
+# respin from revision 2's RTL in a layout of its own. Each level
 # is then judged, the lane before the top, whose check of levels reads the
 # lane's run. Each run records its figures in runs/signoff.csv. The project's
 # own checks run after them, whatever their verdicts, and any failure fails
 # the target.
-signoff: views views-hsr_rev2
+signoff: views views-hsr_rev2 views-hsr_respin
 	@status=0; \
 	signoff run signoff/hsr_lane.toml -j $(THREADS) --record --out $(BUILD)/signoff/hsr_lane || status=1; \
 	signoff run signoff/hsr.toml -j $(THREADS) --record --out $(BUILD)/signoff/hsr || status=1; \
 	signoff run signoff/$(ECO).toml -j $(THREADS) --record --out $(BUILD)/signoff/$(ECO) || status=1; \
+	signoff run signoff/$(RESPIN).toml -j $(THREADS) --record --out $(BUILD)/signoff/$(RESPIN) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-$(ECO) || status=1; \
+	$(MAKE) --no-print-directory own-checks-$(RESPIN) || status=1; \
 	exit $$status
 
 # Layout of both levels to their hand-off views

@@ -1,0 +1,35 @@
+# Global route, with repair on the routed estimates, setup read at SS and
+# hold at FF as sign-off reads them
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/scenes.tcl
+
+load_scene_stage 6_cts
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route -congestion_report_file $build_dir/reports/7_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_scene_stage 7_grt_before_repair
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Hold cells take rows from cells on setup paths, so setup is repaired again,
+# keeping every buffer in place.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion.rpt
+
+check_antennas -report_file $build_dir/reports/7_antennas.rpt
+
+estimate_parasitics -global_routing
+report_scene_stage 7_grt
+
+save_stage 7_grt

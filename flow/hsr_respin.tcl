@@ -1,0 +1,29 @@
+# Respin of the top (release 1.2): settings that differ from hsr.tcl
+
+# Libraries
+# The kit's hold buffers (HB1xp67 to HB4xp67) are freed from the ban on
+# fractional drives. Each gives up to four times the delay of a BUFx2 in
+# less area, so a path needs fewer cells of padding: on run r18's global
+# routes 4,813 hold cells of 319 um2 against 6,487 of 549 um2 with BUFx2 and
+# BUFx4 alone.
+set dont_use {
+    *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* NAND*xp*_ASAP7*
+    NOR*xp*_ASAP7* O*xp*_ASAP7* XNOR*xp*_ASAP7* XOR*xp*_ASAP7* *_SL DFFHQx4* DFFASRHQN*
+}
+
+# Spare cells
+# Groups of spare cells where the top's logic stands, for changes in metal
+# alone. One group for every 1% share of the synthesized cells, each group a
+# tie-low cell that holds every input of the group and the kinds that a
+# metal-only change needs. The kit has no two-input multiplexer in the
+# allowed set, so AO22 with the group's inverters serves as one. The spare
+# flip-flop takes the most common clock of its area and joins that clock's
+# scan chains, so every spare flop is shifted before it is used.
+set spare_prefix spare_
+set spare_share 0.01
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_group_cells {
+    INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx4_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+    AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AO22x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R
+}
+set spare_default_clock clk

@@ -1,0 +1,21 @@
+include = ["signoff/hsr.limits.toml", "signoff/hsr.common.toml"]
+design = "designs/hsr_rev2.json"
+related_clocks = [["clk", "aclk"]]
+
+# Respin of the top (release 1.2): revision 2's RTL and bench, whose design
+# file it shares, in a fresh layout of its own, with the lane's views of
+# release 1.0.
+[vars]
+lane_views = "build/hsr_lane"
+top = "build/hsr_respin"
+revision2 = "build/hsr_rev2"
+
+[files]
+synth = "$top/synth.v"
+def = "$top/final.def"
+gds = "$top/final.gds"
+
+# The chip sees the same abstract as release 1.1's.
+[frozen]
+start = "$revision2/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
