@@ -12,6 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # First match wins. Cells that match none came from synthesis.
 set kinds {
+    {^spare_}                 "spare cells"
     {^clkbuf_|^clkload}       "clock tree"
     {_delay[0-9]*$}           "clock root delay"
     {_clock_buffer$}          "memory clock buffers"
@@ -31,7 +32,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set kind ""
-    if {[string match TIE* [$master getName]]} {
+    if {[string match TIE* [$master getName]] && ![string match spare_* [$inst getName]]} {
         set kind "tie cells"
     } else {
         foreach {pattern label} $kinds {
@@ -58,5 +59,20 @@ foreach kind [lsort [dict keys $count]] {
 say [format "  %-34s %7d" total $total]
 if {!$total} {
     check_failed "no cells counted"
+}
+set spares [expr {[dict exists $count "spare cells"] ? [dict get $count "spare cells"] : 0}]
+say [format "  %-34s %7d" "total without spare cells" [expr {$total - $spares}]]
+
+# Bounds where the level sets them
+set holds [expr {[dict exists $count "hold buffers"] ? [dict get $count "hold buffers"] : 0}]
+if {[info exists ::env(CHECK_MAX_HOLD)] && $::env(CHECK_MAX_HOLD) ne ""} {
+    if {$holds > $::env(CHECK_MAX_HOLD)} {
+        check_failed "$holds hold buffers, over the bound of $::env(CHECK_MAX_HOLD)"
+    }
+}
+if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) ne ""} {
+    if {$spares != $::env(CHECK_SPARES)} {
+        check_failed "$spares spare cells, not the $::env(CHECK_SPARES) planned"
+    }
 }
 report_verdict

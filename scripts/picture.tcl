@@ -14,7 +14,7 @@ read_def $::env(PICTURE_DEF)
 # are drawn, with the blocks and memories, and no wires. The highlight
 # command needs the interactive window, so the other cells are taken out of
 # this session's copy instead. The picture is cut to the box round the named
-# cells, with a margin in um.
+# cells, with a margin in um, or to PICTURE_AREA (x0 y0 x1 y1 in um).
 set options {}
 if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
     set block [ord::get_db_block]
@@ -49,9 +49,13 @@ if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
     if {$box eq {}} {
         error "no cell matches $::env(PICTURE_HIGHLIGHT)"
     }
-    set margin [expr {$::env(PICTURE_MARGIN) * $dbu}]
-    lappend options -area [list [expr {([lindex $box 0] - $margin) / $dbu}] [expr {([lindex $box 1] - $margin) / $dbu}] \
-        [expr {([lindex $box 2] + $margin) / $dbu}] [expr {([lindex $box 3] + $margin) / $dbu}]]
+    if {[info exists ::env(PICTURE_AREA)]} {
+        lappend options -area $::env(PICTURE_AREA)
+    } else {
+        set margin [expr {$::env(PICTURE_MARGIN) * $dbu}]
+        lappend options -area [list [expr {([lindex $box 0] - $margin) / $dbu}] [expr {([lindex $box 1] - $margin) / $dbu}] \
+            [expr {([lindex $box 2] + $margin) / $dbu}] [expr {([lindex $box 3] + $margin) / $dbu}]]
+    }
 }
 
 # The supply straps cover the whole die, so they are left out of the picture
