@@ -16,6 +16,10 @@ export FLOW_HOME
 #   make synth-hsr_lane LIST_DEPTH=12 BUILD=build/trials/depth12
 LIST_DEPTH ?=
 
+# Sign-off's own thread count; the layout's, which fixes its results, is
+# THREADS.
+SIGNOFF_THREADS ?= $(THREADS)
+
 .DELETE_ON_ERROR:
 .PHONY: all synth cells equivalence equivalence-placed early test signoff layout clean FORCE
 .PHONY: ci ci-bench ci-flow ci-equivalence ci-early pictures
@@ -154,10 +158,10 @@ ci: ci-bench ci-flow ci-equivalence ci-early
 # the target.
 signoff: views views-hsr_rev2 views-hsr_respin
 	@status=0; \
-	signoff run signoff/hsr_lane.toml -j $(THREADS) --record --out $(BUILD)/signoff/hsr_lane || status=1; \
-	signoff run signoff/hsr.toml -j $(THREADS) --record --out $(BUILD)/signoff/hsr || status=1; \
-	signoff run signoff/$(ECO).toml -j $(THREADS) --record --out $(BUILD)/signoff/$(ECO) || status=1; \
-	signoff run signoff/$(RESPIN).toml -j $(THREADS) --record --out $(BUILD)/signoff/$(RESPIN) || status=1; \
+	signoff run signoff/hsr_lane.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/hsr_lane || status=1; \
+	signoff run signoff/hsr.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/hsr || status=1; \
+	signoff run signoff/$(ECO).toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$(ECO) || status=1; \
+	signoff run signoff/$(RESPIN).toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$(RESPIN) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-$(ECO) || status=1; \
 	$(MAKE) --no-print-directory own-checks-$(RESPIN) || status=1; \

@@ -2,10 +2,10 @@
 
 # Libraries
 # The kit's hold buffers (HB1xp67 to HB4xp67) are freed from the ban on
-# fractional drives. Each gives up to four times the delay of a BUFx2 in
-# less area, so a path needs fewer cells of padding: on run r18's global
-# routes 4,813 hold cells of 319 um2 against 6,487 of 549 um2 with BUFx2 and
-# BUFx4 alone.
+# fractional drives. An HB4xp67 gives about five times the delay of a BUFx2
+# at FF in 1.4 times its area, so a path needs fewer cells of padding: on
+# run r18's global routes 2,934 hold cells of 239 um2, against 9,773 of
+# 806 um2 with BUFx2 and BUFx4 alone.
 set dont_use {
     *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* NAND*xp*_ASAP7*
     NOR*xp*_ASAP7* O*xp*_ASAP7* XNOR*xp*_ASAP7* XOR*xp*_ASAP7* *_SL DFFHQx4* DFFASRHQN*
@@ -27,3 +27,8 @@ set spare_group_cells {
     AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AO22x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R
 }
 set spare_default_clock clk
+
+# Floorplan
+# Pins stand where release 1.1 has them. The pin placer follows the netlist,
+# which revision 2 changed, and moved 562 pins (run r18).
+set reference_pins [file dirname $build_dir]/hsr_rev2/final.def

@@ -32,8 +32,9 @@ $(RB)/$(1).odb: $(RB)/$(1).stamp
 	$(if $(4),$$(call layout_stage,$(4),$(4),hsr))
 endef
 
-# The floorplan stage reads the top's own floorplan script too.
-$(eval $(call respin_stage,1_floorplan,floorplan,$(RB)/synth.v flow/floorplan_top.tcl))
+# The floorplan stage reads the top's own floorplan script too, and takes
+# its pins from release 1.1's final DEF.
+$(eval $(call respin_stage,1_floorplan,floorplan,$(RB)/synth.v flow/floorplan_top.tcl $(BUILD)/$(ECO)/final.def,pins_from))
 $(eval $(call respin_stage,2_pdn,pdn,$(RB)/1_floorplan.odb))
 $(eval $(call respin_stage,3_scan_swap,scan_swap,$(RB)/2_pdn.odb))
 $(eval $(call respin_stage,4_place,place,$(RB)/3_scan_swap.odb,spares))
@@ -112,7 +113,8 @@ DB_$(RESPIN) ?= $(RB)/final.odb
 RESPIN_NETLIST = $(or $(wildcard $(BUILD)/signoff/$(RESPIN)/layout/final.v),$(RB)/final.v)
 
 own-checks-$(RESPIN): equivalence-$(RESPIN) scan-flush-$(RESPIN) reset-x-check-$(RESPIN) flat-timing-$(RESPIN) \
-	vt-mix-$(RESPIN) leakage-$(RESPIN) recovery-figures-$(RESPIN) physical-targets-$(RESPIN) cell-kinds-$(RESPIN)
+	vt-mix-$(RESPIN) leakage-$(RESPIN) recovery-figures-$(RESPIN) physical-targets-$(RESPIN) cell-kinds-$(RESPIN) \
+	hold-groups spare-power
 
 scan-flush-$(RESPIN):
 	@SIM="$(SIM)" scripts/scan_flush.sh $(CHECKS_DIR)/scan_flush_$(RESPIN) \
@@ -157,8 +159,9 @@ physical-targets-$(RESPIN):
 	if [ $$failed -eq 0 ]; then echo "physical targets of the respin PASS"; else echo "physical targets of the respin FAIL"; exit 1; fi
 
 # Cells by kind, with the spare cells apart, and the bounds on the spare and
-# hold cells that the respin's record derives
-RESPIN_MAX_HOLD_CELLS ?= 6000
+# hold cells: the 26 groups of eleven, and run r18's 5,001 hold cells with a
+# tenth in hand (runs/r18_respin.rst)
+RESPIN_MAX_HOLD_CELLS ?= 5500
 RESPIN_SPARE_CELLS ?= 286
 cell-kinds-$(RESPIN):
 	@CHECK_LEVEL=hsr CHECK_DB=$(DB_$(RESPIN)) CHECK_MAX_HOLD=$(RESPIN_MAX_HOLD_CELLS) CHECK_SPARES=$(RESPIN_SPARE_CELLS) \
