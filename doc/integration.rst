@@ -161,10 +161,11 @@ The 37 scan chains, as stitched at the top and flushed on the final netlist
        pins
    * - ``scan_in[32]`` to ``scan_in[35]``
      - ``clk``
-     - 1,630 (one) or 1,631 (three); in revision 2, ``scan_in[32]`` has 1,647
+     - 1,630 (one) or 1,631 (three); in revision 2, ``scan_in[32]`` has 1,647;
+       in the respin, 1,641 (three) or 1,642 (one)
    * - ``scan_in[36]``
      - ``aclk``
-     - 119; 127 in revision 2
+     - 119; 127 in revision 2 and in the respin
 
 Revision 2 (release 1.1)
 ------------------------
@@ -182,6 +183,25 @@ these points:
   pins, port budgets and modes are those of release 1.0, and the lanes are
   the same layout.
 - Software that tells the revisions apart reads ``ID``.
+
+Respin (release 1.2)
+--------------------
+
+The respin is revision 2's RTL in a fresh layout of the top, with the same
+lanes. For the chip it differs from release 1.1 only in these points:
+
+- The chains on ``clk`` at the top are rebalanced with revision 2's new
+  flip-flops and the spare flip-flops, as in the table above. They still
+  invert once per stage, and every spare flip-flop is a stage of a chain.
+- The base layers carry 26 groups of spare cells (specification, Spare
+  cells), named ``spare_*``, for a later change in metal alone.
+- The views are new files of the same names, in ``build/hsr_respin/views/``
+  (``make views-hsr_respin``). Ports, pin shapes and order, outline, supply
+  pins, port budgets, modes and ``ID`` are those of release 1.1, which the
+  respin's sign-off checks against release 1.1's DEF.
+
+The span inputs' minimum input delay of 0 is padded inside the block by up to
+about 36 ps at FF, and the chip must still meet it as stated above.
 
 Layers and power
 ----------------

@@ -1316,3 +1316,129 @@ lane of 60.48 x 125.28 um and a die of 421.632 x 280.800 um. From here on a
 change to the RTL needs a reason from a report, a review or a failing test, and
 the coverage of every bench run together (90% of lines and of branches at each
 level) is checked on every landing.
+
+Respin of the top (release 1.2)
+-------------------------------
+
+Release 1.2 lays out revision 2's RTL afresh as the level ``hsr_respin``, with
+the lane of release 1.0, the same outline, pins, budgets and modes, and the
+same stages as the top. Its pins are copied from release 1.1's final DEF
+(``flow/pins_from.tcl``), because the pin placer follows the netlist, which
+revision 2 changed. It changes two things, each in settings and scripts of
+its own (``flow/hsr_respin.tcl``, ``flow/scenes.tcl``, ``flow/spares.tcl``),
+so the layouts of releases 1.0 and 1.1 rebuild as they were.
+
+Hold repair as sign-off reads it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off times each corner in a session of its own, and the memories' derates
+follow that corner's role (Timing of typical-only views). The top's repair
+stages load SS and FF into one session with one set of constraints, which can
+hold only one set of memory derates. They hold the slow one, so at FF a
+memory's input hold time reads 50 x 1.45 x 1.10 = 80 ps instead of
+50 x 1.10 = 55 ps, and every bank write data, address and enable was padded
+for 25 ps that sign-off never asks for. Global route once tried the fast
+derates instead, but the routed stage's repair still held the slow ones, found
+32 ps of misses at the memories and put in 3,298 buffers, which left shorts
+(run r12). The two stages disagreed, and the cure was to make them agree on
+the wrong figure.
+
+The respin's global and detailed route stages time two scenes, each with a
+mode of its own. Scene ``ss`` has the SS libraries and the constraints read as
+the slow role, and scene ``ff`` the FF libraries and the constraints read as
+the fast role, so setup is repaired against SS and hold against FF exactly as
+sign-off reads each, 8 ps of hold uncertainty included. Both stages read the
+same scenes, so nothing that one stage pads is undone or redone by the other.
+The clock tree stage repairs no hold, and the ECO, recovery and finish stages
+already read hold at FF with the fast role.
+
+Padding is also cheaper. The kit's hold buffers ``HB1xp67`` to ``HB4xp67``
+fall under the platform's ban on fractional drives (``*xp*``), which the
+respin lifts for them alone. An ``HB4xp67`` gives about five times the delay
+of a ``BUFx2`` at FF (57 ps against 11 ps into a bank's write enable, run r18) in 1.4
+times its area. They drive weakly, so the routed stage's
+repair keeps slews to the ECO stage's 288 ps, where one ``HB1xp67`` before ten
+loads had read 254 ps at SS.
+
+Every group of hold buffers that remains pads ends that miss hold at FF
+without it (run r18, ``make hold-groups``). The span inputs are the largest
+group of ends on ports. Their minimum input delay is 0 from the registers'
+mean clock arrival (integration notes, Pins), while the input register itself
+is clocked up to about 25 ps later at FF, through its own leaf of the tree and
+the 5% late derate, so each span input register needs up to about 36 ps of padding
+before its D pin. The chip must hold every span input at least until the
+mean clock arrival, as that budget says, and gets no more from the block.
+The memories' inputs need 55 ps of hold at FF after their clock, which stands
+35 to 50 ps behind the registers' mean, and the registers of the beat ring,
+the bank writers and the readout have short paths from registers on the same
+leaves.
+
+Spare cells
+~~~~~~~~~~~
+
+Releases 1.0 and 1.1 have no spare cells, so a change to them needs new base
+layers. The respin's base carries 26 groups of spare cells, one for every 1%
+share of the top's 26,060 synthesized cells in groups of ten, 286 cells in
+all with their ties. Each group holds the kinds that a metal-only change
+needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the group low
+   * - ``INVx2``
+     - 2
+     - inversion, and the select of a multiplexer
+   * - ``BUFx4``
+     - 1
+     - a buffer or a delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - any two-input function with the inverters
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - a gated term or an enable
+   * - ``AO22x1``
+     - 1
+     - a two-input multiplexer with an inverter, since the allowed set has
+       no multiplexer cell
+   * - ``SDFHx1``
+     - 1
+     - a register, on the scan chains
+   * - ``TIEHIx1``
+     - 1
+     - a constant 1
+
+All cells are RVT, named ``spare_GROUP_INDEX`` (``spare_GROUP_tie_low`` for
+the tie), and held by ``dont_touch`` so that no repair removes or sizes them.
+Their outputs are open, except the flip-flop's. The groups are placed after
+global placement (``flow/spares.tcl``). The top's own cells are split by
+location into 26 parts of equal count, cutting across the longer side each
+time, as the scan chains are, and each group stands at the median point of
+its part. The groups therefore stand where the logic is dense: the input
+ring and the bank writers at the north end of the spine, the columns of
+banks, and the collector and readout at the south end. Over the spine
+between the lanes, the farthest own cell lies 88 um (Manhattan) from the
+nearest group and the mean is 15 um. Over every own cell, the port and scan
+registers by the lanes' far edges included, the farthest is 218 um (run
+r18, ``reports/spares.rpt``).
+
+A spare flip-flop takes the most common clock of the flip-flops in its part,
+which is ``clk`` in every part, from the clock tree like any register, and
+``scan_en`` on its scan enable. Its D input is tied low, and the scan
+stitching puts it on its clock's chains like any other scan flip-flop, so a
+spare is shifted and captured by the tester before it is ever used, and full
+scan holds. The chains on ``clk`` at the top grow from 1,630 or 1,631 stages
+to 1,641 or 1,642 with revision 2's 24 new flip-flops and the 26 spares.
+
+The cost is power in the spare flip-flops' clock pins, which switch in every
+cycle: 42.0 uW of internal power at TT for the 26 of them, and 0.03 uW of
+leakage for all 286 cells (run r18, ``make spare-power``), about 0.05% of the
+top's power at default activity. The spares count in the Vt mix, the drop and
+the leakage like any cell, and every cell table gives them apart from the
+function's cells.
