@@ -32,3 +32,14 @@ set spare_default_clock clk
 # Pins stand where release 1.1 has them. The pin placer follows the netlist,
 # which revision 2 changed, and moved 562 pins (run r18).
 set reference_pins [file dirname $build_dir]/hsr_rev2/final.def
+
+# Clock tree
+# The synchronizers' reset and set pins on the reset ports, padded for
+# removal in shift mode (flow/reset_removal.tcl). Run r18's sign-off read
+# -28 ps at u_core_reset.u_first with none.
+set removal_pins {
+    u_core_reset.u_first/RESETN u_core_reset.u_second/SETN u_axi_reset.u_first/RESETN u_axi_reset.u_second/SETN
+}
+set removal_margin 15
+set removal_buffer HB4xp67_ASAP7_75t_R
+set removal_buffers_max 4

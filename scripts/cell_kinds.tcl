@@ -22,6 +22,7 @@ set kinds {
     {^max_length[0-9]|^wire[0-9]} "wire length buffers"
     {^rebuffer[0-9]|^split[0-9]|^clone[0-9]} "setup buffers and copies"
     {^scan_}                  "scan enable buffers"
+    {_removal[0-9]+$}         "reset removal buffers"
 }
 set count {}
 set area {}
