@@ -12,13 +12,7 @@ source [file dirname [info script]]/scenes.tcl
 read_scene_views
 read_db $build_dir/6_cts.odb
 set ::clock_tree_built 1
-foreach {scene role corner} $scene_roles {
-    set ::SIGNOFF_ROLE $role
-    read_sdc -mode $role constraints/$design.shift.sdc
-}
-unset ::SIGNOFF_ROLE
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use
+read_scene_constraints shift
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -10,7 +10,7 @@
 set scene_roles {ss slow SS ff fast FF}
 
 proc read_scene_views {} {
-    global platform_dir macro_views scene_roles
+    global platform_dir macro_views scene_roles scene_libraries
     read_lefs
     set known {}
     set scene_libraries {}
@@ -37,22 +37,28 @@ proc read_scene_views {} {
 
     # The fast scene leaves out what was read for the slow corner, but for a
     # macro's single view.
-    set slow [dict get $scene_libraries ss]
-    set fast [lmap name [dict get $scene_libraries ff] {
+    set scene_libraries [dict create ss [dict get $scene_libraries ss] ff [lmap name [dict get $scene_libraries ff] {
         if {[regexp {_(SS|ss)(_|$)} $name]} continue else {set name}
-    }]
-    foreach {scene role corner} $scene_roles {
-        set_mode $role
-        define_scene $scene -mode $role -liberty [expr {$scene eq "ss" ? $slow : $fast}]
-    }
+    }]]
 }
 
-# The functional constraints once in each mode, with that mode's role
-proc read_scene_constraints {} {
-    global design platform_dir dont_use scene_roles
-    foreach {scene role corner} $scene_roles {
+# The scenes, each with the constraints of one mode of the design (func or
+# shift) read as its corner's role. The port delays count from the register
+# nearest the mean clock arrival in every scene that exists while they are
+# read, where sign-off sees one corner. The fast scene is therefore defined
+# and read first, alone, so that hold at the ports is judged as sign-off
+# judges it: read second, its reference lay 23 ps behind the registers' mean
+# at FF, and 297 hold cells padded outputs that sign-off passes without them
+# (run r19). The slow scene's setup at the ports may then read a few ps from
+# sign-off's, which the recovery stage, timed at SS alone, settles.
+proc read_scene_constraints {{mode func}} {
+    global design platform_dir dont_use scene_roles scene_libraries
+    foreach scene {ff ss} {
+        set role [lindex $scene_roles [expr {[lsearch -exact $scene_roles $scene] + 1}]]
+        set_mode $role
+        define_scene $scene -mode $role -liberty [dict get $scene_libraries $scene]
         set ::SIGNOFF_ROLE $role
-        tee -variable messages [list read_sdc -mode $role constraints/$design.func.sdc]
+        tee -variable messages [list read_sdc -mode $role constraints/$design.$mode.sdc]
         if {[regexp -line {^.*(not found|does nothing).*$} $messages line]} {
             error "constraints name what the design lacks: $line"
         }
