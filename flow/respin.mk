@@ -160,9 +160,9 @@ physical-targets-$(RESPIN):
 	if [ $$failed -eq 0 ]; then echo "physical targets of the respin PASS"; else echo "physical targets of the respin FAIL"; exit 1; fi
 
 # Cells by kind, with the spare cells apart, and the bounds on the spare and
-# hold cells: the 26 groups of eleven, and run r18's 5,001 hold cells with a
-# tenth in hand (runs/r18_respin.rst)
-RESPIN_MAX_HOLD_CELLS ?= 5500
+# hold cells: the 26 groups of eleven, and run r20's 6,736 hold cells with a
+# tenth in hand (runs/r20_respin_scenes.rst)
+RESPIN_MAX_HOLD_CELLS ?= 7400
 RESPIN_SPARE_CELLS ?= 286
 cell-kinds-$(RESPIN):
 	@CHECK_LEVEL=hsr CHECK_DB=$(DB_$(RESPIN)) CHECK_MAX_HOLD=$(RESPIN_MAX_HOLD_CELLS) CHECK_SPARES=$(RESPIN_SPARE_CELLS) \
