@@ -201,7 +201,7 @@ lanes. For the chip it differs from release 1.1 only in these points:
   respin's sign-off checks against release 1.1's DEF.
 
 The span inputs' minimum input delay of 0 is padded inside the block by up to
-about 36 ps at FF, and the chip must still meet it as stated above.
+about 35 ps at FF, and the chip must still meet it as stated above.
 
 Layers and power
 ----------------

@@ -1350,7 +1350,19 @@ the fast role, so setup is repaired against SS and hold against FF exactly as
 sign-off reads each, 8 ps of hold uncertainty included. Both stages read the
 same scenes, so nothing that one stage pads is undone or redone by the other.
 The clock tree stage repairs no hold, and the ECO, recovery and finish stages
-already read hold at FF with the fast role.
+already read hold at FF with the fast role. The port delays count from the
+register nearest the mean clock arrival in every scene that exists when the
+constraints are read, where sign-off sees one corner, so the fast scene is
+defined and read first, alone. Read second, its reference register lay 23 ps
+behind the mean at FF, and 297 hold cells padded result outputs (run r19).
+
+In shift mode the synchronizers are bypassed, and the reset pins reach their
+reset and set pins as data, with a minimum input delay of 0. The functional
+constraints that the repairs read hold no such check, and release 1.0 met it
+by its placement. After the clock tree the respin pads each of these four
+pins with the kit's hold buffers until its removal slack in shift mode keeps
+15 ps at SS and FF (``flow/reset_removal.tcl``), one cell each at the core
+reset's two pins.
 
 Padding is also cheaper. The kit's hold buffers ``HB1xp67`` to ``HB4xp67``
 fall under the platform's ban on fractional drives (``*xp*``), which the
@@ -1360,18 +1372,21 @@ times its area. They drive weakly, so the routed stage's
 repair keeps slews to the ECO stage's 288 ps, where one ``HB1xp67`` before ten
 loads had read 254 ps at SS.
 
-Every group of hold buffers that remains pads ends that miss hold at FF
-without it (run r18, ``make hold-groups``). The span inputs are the largest
-group of ends on ports. Their minimum input delay is 0 from the registers'
-mean clock arrival (integration notes, Pins), while the input register itself
-is clocked up to about 25 ps later at FF, through its own leaf of the tree and
-the 5% late derate, so each span input register needs up to about 36 ps of padding
-before its D pin. The chip must hold every span input at least until the
-mean clock arrival, as that budget says, and gets no more from the block.
-The memories' inputs need 55 ps of hold at FF after their clock, which stands
-35 to 50 ps behind the registers' mean, and the registers of the beat ring,
-the bank writers and the readout have short paths from registers on the same
-leaves.
+Most groups of hold buffers that remain pad ends that miss hold at FF
+without them (runs r18 and r20, ``make hold-groups``). The span inputs are the
+largest group of ends on ports. Their minimum input delay is 0 from the
+registers' mean clock arrival (integration notes, Pins), while the input
+register itself is clocked up to about 25 ps later at FF, through its own
+leaf of the tree and the 5% late derate, so each span input register needs up
+to about 35 ps of padding before its D pin. The chip must hold every span
+input at least until the mean clock arrival, as that budget says, and gets no
+more from the block. The memories' inputs need 55 ps of hold at FF after
+their clock, which stands 35 to 50 ps behind the registers' mean. The beat
+ring's entries are clocked through their own gates about 50 ps after the
+input registers that load them, and the bank writers and the readout have
+short paths from registers on neighbouring leaves. Two groups are not needed
+by sign-off's reading: 257 cells before the result outputs and 32 in the
+collector (run r20), which an earlier stage's reading asked for.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1423,10 +1438,10 @@ time, as the scan chains are, and each group stands at the median point of
 its part. The groups therefore stand where the logic is dense: the input
 ring and the bank writers at the north end of the spine, the columns of
 banks, and the collector and readout at the south end. Over the spine
-between the lanes, the farthest own cell lies 88 um (Manhattan) from the
-nearest group and the mean is 15 um. Over every own cell, the port and scan
-registers by the lanes' far edges included, the farthest is 218 um (run
-r18, ``reports/spares.rpt``).
+between the lanes, the farthest own cell lies 87 um (Manhattan) from the
+nearest group and the mean is 14 um. Over every own cell, the port and scan
+registers by the lanes' far edges included, the farthest is 215 um (run
+r20, ``reports/spares.rpt``).
 
 A spare flip-flop takes the most common clock of the flip-flops in its part,
 which is ``clk`` in every part, from the clock tree like any register, and
@@ -1437,8 +1452,8 @@ scan holds. The chains on ``clk`` at the top grow from 1,630 or 1,631 stages
 to 1,641 or 1,642 with revision 2's 24 new flip-flops and the 26 spares.
 
 The cost is power in the spare flip-flops' clock pins, which switch in every
-cycle: 42.0 uW of internal power at TT for the 26 of them, and 0.03 uW of
-leakage for all 286 cells (run r18, ``make spare-power``), about 0.05% of the
+cycle: 41.4 uW of internal power at TT for the 26 of them, and 0.03 uW of
+leakage for all 286 cells (run r20, ``make spare-power``), about 0.05% of the
 top's power at default activity. The spares count in the Vt mix, the drop and
 the leakage like any cell, and every cell table gives them apart from the
 function's cells.

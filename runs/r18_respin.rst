@@ -295,4 +295,29 @@ What failed on the way
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+``signoff run signoff/hsr_respin.toml`` on run r18's layout (after the lane's
+own run) failed two checks and passed 30, among them ``structure``, ``equiv``,
+``gatesim``, ``electrical``, ``ir``, ``drc``, ``lvs``, ``power`` and the
+goals then set (``cell_area_um2`` 5,756.3, ``power_mw`` 125.03 against
+release 1.1's 6,052.4 and 125.76).
+
+::
+
+    FAIL  frozen  2 of 4 items passed
+          fail pins: 562 changes: aclk (was M4 0.0 141.696 0.084 141.72, is M6 0.0 141.824 0.069 141.856) ...
+          fail pin_order: 519 changes
+    FAIL  slack   42 of 45 items passed
+          fail removal/shift/SS: -0.028413 ns (at least 0), rst_n to u_core_reset.u_first/RESETN
+          fail removal/shift/TT: -0.03168 ns;  removal/shift/FF: -0.029581 ns
+
+The pin placer follows the netlist, which revision 2 changed, so the
+respin's floorplan now copies every signal pin from release 1.1's final DEF
+(``flow/pins_from.tcl``; all 606 pins equal when compared). In shift mode the
+synchronizers are bypassed and ``rst_n`` reaches their reset pins as data
+with a minimum delay of 0 from the mean clock arrival. The flow repairs the
+functional mode only, where that check does not exist, and release 1.0 met it
+by its placement. The clock tree stage of the respin now pads each of the four
+reset and set pins until its removal slack in shift mode keeps 15 ps at SS and
+FF (``flow/reset_removal.tcl``; one ``HB4xp67`` each at the core reset's two
+pins). With the pins of release 1.1 the placement changed and the figures
+above moved (run r19).
