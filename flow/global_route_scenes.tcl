@@ -24,6 +24,11 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 # Hold cells take rows from cells on setup paths, so setup is repaired again,
 # keeping every buffer in place.
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+
+# Every port keeps a buffer of this level. The repairs rebuild logic behind
+# ports and take port buffers away, which sign-off's electrical check fails
+# (five input ports of run r19), so the missing ones are put back.
+buffer_bare_ports $port_buffer
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion.rpt
 
