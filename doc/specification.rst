@@ -1370,7 +1370,11 @@ respin lifts for them alone. An ``HB4xp67`` gives about five times the delay
 of a ``BUFx2`` at FF (57 ps against 11 ps into a bank's write enable, run r18) in 1.4
 times its area. They drive weakly, so the routed stage's
 repair keeps slews to the ECO stage's 288 ps, where one ``HB1xp67`` before ten
-loads had read 254 ps at SS.
+loads had read 254 ps at SS. The repairs also rebuild logic behind ports and
+take port buffers away (five input ports of run r19 met gates directly, which
+sign-off fails), so global route puts a ``BUFx2`` back at every port that
+then meets anything but a plain buffer, inverter or register, hold buffers
+included (448 on run r21).
 
 Most groups of hold buffers that remain pad ends that miss hold at FF
 without them (runs r18 and r20, ``make hold-groups``). The span inputs are the

@@ -291,10 +291,81 @@ estimated from placement and ideal clocks.
      - 0
      - 6,052 (own cells)
      - 41,453
+   * - r18_respin
+     - hsr_respin
+     - full sign-off of the first respin layout (FAIL: pins moved, removal in shift mode)
+     - +15.2
+     - 0
+     - -31.7 (removal in shift mode)
+     - 8 edges by 1
+     - 0
+     - 5,756 (own cells)
+     - 38,233
+   * - r19_signoff
+     - hsr_lane
+     - full sign-off from a clean checkout (SIGNOFF PASS)
+     - +15.3
+     - 0
+     - +14.3
+     - 
+     - 0
+     - 4,745
+     - 30,848
+   * - r19_signoff
+     - hsr
+     - full sign-off from a clean checkout (SIGNOFF PASS)
+     - +15.3
+     - 0
+     - +7.6
+     - 6 edges by 1
+     - 0
+     - 6,032 (own cells)
+     - 41,305
+   * - r19_signoff
+     - hsr_rev2
+     - full sign-off from a clean checkout (SIGNOFF PASS)
+     - +14.8
+     - 0
+     - +7.6
+     - not reported by the incremental router
+     - 0
+     - 6,052 (own cells)
+     - 41,453
+   * - r19_signoff
+     - hsr_respin
+     - full sign-off from a clean checkout (FAIL: port buffers, cell area goal)
+     - +19.8
+     - 0
+     - +4.6
+     - 13 edges by 1
+     - 0
+     - 5,922 (own cells)
+     - 41,037
+   * - r20_respin_scenes
+     - hsr_respin
+     - layout to views with the fast scene read first, own checks; no sign-off
+     - +10.0 (flow, after recovery)
+     - 0
+     - +7.0 (flow, after recovery)
+     - 11 edges by 1
+     - 0
+     - 5,871 (own cells)
+     - 40,034
+   * - r21_respin_signoff
+     - hsr_respin
+     - sign-off on the session build (SIGNOFF PASS), not a clean checkout
+     - +18.5
+     - 0
+     - +5.8
+     - 11 edges by 1
+     - 0
+     - 5,905 (own cells)
+     - 40,492
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r03_input_ring.rst, r04_first_routing.rst, r05_top_spine.rst,
 r06_top_timing.rst, r08_top_signoff.rst, r11_mutants.rst (bench and
 mutants checks only, so it has no row above), r12_top_cells_and_clocks.rst,
-r13_spine_mesh.rst, r14_leakage_recovery.rst, r15_signoff.rst, r16_rev2_eco.rst and r17_signoff.rst. The figures that the sign-off
+r13_spine_mesh.rst, r14_leakage_recovery.rst, r15_signoff.rst, r16_rev2_eco.rst, r17_signoff.rst, r18_respin.rst, r19_signoff.rst,
+r20_respin_scenes.rst and r21_respin_signoff.rst. The figures that the sign-off
 command records are in signoff.csv.

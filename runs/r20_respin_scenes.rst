@@ -71,8 +71,10 @@ The hold groups of run r20 (``make hold-groups``):
 The output ports still hold 257 cells that sign-off does not ask for, and the
 collector's 32 are not needed either. With run r20's final wires and the
 scene order of this run, the reference at FF is a register 4 ps from the
-mean and ``res_data[0]`` keeps 84.4 ps with its two hold cells, so the
-padding was asked for by an earlier stage's reading, which we have not found.
+mean and ``res_data[0]`` keeps 84.4 ps with its two hold cells. On global
+routes, just before the hold repair, the worst result outputs kept +12.9 to
++13.3 ps at FF and +72 ps at SS, above the 6 ps margin, so we have not found
+which reading asked for these cells. The routed stage adds only 31 cells.
 
 The beat ring's group grew from 556 cells in release 1.1 to 2,417. Its
 entries are clocked through their own clock gates and two levels of buffers,
@@ -88,7 +90,10 @@ Reading the constraints once the wires were estimated (after global route)
 or extracted (after detailed route), so that the reference register is chosen
 on the wired tree, ended global route's repair 119 ps short of setup at SS
 with 41,592 cells, and recovery then stopped on hold at FF (+6.37 ps against
-its 7 ps floor). It was taken back.
+its 7 ps floor). It was taken back. Reading them after extraction in the routed stage alone
+(a trial from run r20's global routes) gave a routed repair of 6 cells, but
+left 19 pins over the 288 ps slew margin and setup at +70.6 ps against
++102.9, and was not taken either.
 
 What was not run
 ----------------
