@@ -19,7 +19,12 @@ report_scene_stage 7_grt_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# Hold is padded to the margin and no further, where the router has an
+# option for it. By default the repair also pads ends that meet the margin
+# narrowly: on run r21's global routes it put 5,257 hold cells where 945
+# reach the margin, among them 257 before the result outputs, which took
+# them from +12.9 to +46.9 ps at FF.
+stage_hook respin/hold_repair
 
 # Hold cells take rows from cells on setup paths, so setup is repaired again,
 # keeping every buffer in place.

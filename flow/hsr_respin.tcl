@@ -33,6 +33,13 @@ set spare_default_clock clk
 # which revision 2 changed, and moved 562 pins (run r18).
 set reference_pins [file dirname $build_dir]/hsr_rev2/final.def
 
+# Repair
+# Hold repair pads each end to the margin and no further (global route and
+# detailed route), so the margin has to cover the recovery stage's bound of
+# 7 ps at FF. With 6 ps, the routed hold of run r22's first try was +6.2 ps
+# and the recovery stage stopped at +6.17.
+set hold_margin 8
+
 # Clock tree
 # The synchronizers' reset and set pins on the reset ports, padded for
 # removal in shift mode (flow/reset_removal.tcl). Run r18's sign-off read

@@ -40,9 +40,9 @@ $(eval $(call respin_stage,3_scan_swap,scan_swap,$(RB)/2_pdn.odb))
 $(eval $(call respin_stage,4_place,place,$(RB)/3_scan_swap.odb,spares))
 $(eval $(call respin_stage,5_scan_stitch,scan_stitch,$(RB)/4_place.odb))
 # The clock tree stage pads the reset pins for removal in shift mode.
-$(eval $(call respin_stage,6_cts,cts,$(RB)/5_scan_stitch.odb constraints/hsr.shift.sdc flow/scenes.tcl,reset_removal))
-$(eval $(call respin_stage,7_grt,global_route_scenes,$(RB)/6_cts.odb flow/scenes.tcl))
-$(eval $(call respin_stage,8_route,route_scenes,$(RB)/7_grt.odb flow/scenes.tcl))
+$(eval $(call respin_stage,6_cts,cts_scenes,$(RB)/5_scan_stitch.odb constraints/hsr.shift.sdc flow/scenes.tcl,reset_removal))
+$(eval $(call respin_stage,7_grt,global_route_scenes,$(RB)/6_cts.odb flow/scenes.tcl $(ROUTER_HOOKS)/respin/hold_repair.tcl))
+$(eval $(call respin_stage,8_route,route_scenes,$(RB)/7_grt.odb flow/scenes.tcl $(ROUTER_HOOKS)/respin/routed_repair.tcl))
 $(eval $(call respin_stage,9_eco,eco,$(RB)/8_route.odb))
 $(eval $(call respin_stage,recover,recover,$(RB)/9_eco.odb,recover_hold))
 $(eval $(call respin_stage,final,finish,$(RB)/recover.odb))
@@ -160,9 +160,9 @@ physical-targets-$(RESPIN):
 	if [ $$failed -eq 0 ]; then echo "physical targets of the respin PASS"; else echo "physical targets of the respin FAIL"; exit 1; fi
 
 # Cells by kind, with the spare cells apart, and the bounds on the spare and
-# hold cells: the 26 groups of eleven, and run r20's 6,736 hold cells with a
-# tenth in hand (runs/r20_respin_scenes.rst)
-RESPIN_MAX_HOLD_CELLS ?= 7400
+# hold cells: the 26 groups of eleven, and run r22's 2,108 hold cells with a
+# tenth in hand (runs/r22_respin_hold.rst)
+RESPIN_MAX_HOLD_CELLS ?= 2320
 RESPIN_SPARE_CELLS ?= 286
 cell-kinds-$(RESPIN):
 	@CHECK_LEVEL=hsr CHECK_DB=$(DB_$(RESPIN)) CHECK_MAX_HOLD=$(RESPIN_MAX_HOLD_CELLS) CHECK_SPARES=$(RESPIN_SPARE_CELLS) \

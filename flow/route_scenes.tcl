@@ -18,9 +18,10 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $build_dir/reports/8_route_drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
-# Repair on extracted wires, where the router has a command for it
+# Repair on extracted wires, where the router has a command for it. Hold
+# is padded to the margin alone, as on global routes.
 if {$routed_repair} {
-    stage_hook routed_repair
+    stage_hook respin/routed_repair
 }
 
 check_antennas -report_file $build_dir/reports/8_antennas.rpt

@@ -37,20 +37,20 @@ hsr_respin,bench_tile_cycles,128
 hsr_respin,bench_tile_cycles_four_heavy,128
 hsr_respin,bench_tile_cycles_one_heavy,128
 hsr_respin,bench_tile_cycles_two_spans,128
-hsr_respin,cell_area_um2,5921.67
+hsr_respin,cell_area_um2,5596.87
 hsr_respin,core_area_um2,115617
 hsr_respin,die_area_um2,118394
 hsr_respin,excepted_endpoints,442
 hsr_respin,exceptions,10
-hsr_respin,hold_slack_ns,0.004571
+hsr_respin,hold_slack_ns,0.001105
 hsr_respin,max_delays_ns,2.829
 hsr_respin,multicycles,3
 hsr_respin,period_ns,0.943
-hsr_respin,power_mw,125.194
-hsr_respin,setup_slack_ns,0.019788
+hsr_respin,power_mw,125.055
+hsr_respin,setup_slack_ns,0.020732
 hsr_respin,synth_cells,26062
 hsr_respin,timed_endpoints,31998
-hsr_respin,wire_length_um,911168
+hsr_respin,wire_length_um,904792
 hsr_rev2,bench_tile_cycles,128
 hsr_rev2,bench_tile_cycles_four_heavy,128
 hsr_rev2,bench_tile_cycles_one_heavy,128

@@ -20,12 +20,12 @@ gds = "$top/final.gds"
 start = "$revision2/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# Goals of the recovery (runs/r20_respin_scenes.rst): the top's own cell area
-# of run r20 (5,871 um2) with 2.5% in hand, below release 1.1's 6,052 um2,
+# Goals of the recovery (runs/r22_respin_hold.rst): the top's own cell area
+# of run r22 (5,597 um2) with 2.5% in hand, below release 1.1's 6,052 um2,
 # and the power at the workload below release 1.1's 125.76 mW.
 [[goal]]
 figure = "cell_area_um2"
-max = 6020
+max = 5740
 
 [[goal]]
 figure = "power_mw"
