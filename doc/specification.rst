@@ -1343,18 +1343,29 @@ derates instead, but the routed stage's repair still held the slow ones, found
 (run r12). The two stages disagreed, and the cure was to make them agree on
 the wrong figure.
 
-The respin's global and detailed route stages time two scenes, each with a
-mode of its own. Scene ``ss`` has the SS libraries and the constraints read as
+The respin's clock tree, global route and detailed route stages time two
+scenes, each with a mode of its own. Scene ``ss`` has the SS libraries and the constraints read as
 the slow role, and scene ``ff`` the FF libraries and the constraints read as
 the fast role, so setup is repaired against SS and hold against FF exactly as
-sign-off reads each, 8 ps of hold uncertainty included. Both stages read the
-same scenes, so nothing that one stage pads is undone or redone by the other.
-The clock tree stage repairs no hold, and the ECO, recovery and finish stages
-already read hold at FF with the fast role. The port delays count from the
+sign-off reads each, 8 ps of hold uncertainty included. The three stages read the
+same scenes, so nothing that one stage pads is undone or redone by another.
+The clock tree stage has no hold repair of its own, but the router's setup
+repair pads hold where it finds misses, and in the top's one-session reading
+it put 1,432 hold cells at the memories' inputs (run r21), so it reads the
+scenes too. The ECO, recovery and finish stages already read hold at FF with
+the fast role. The port delays count from the
 register nearest the mean clock arrival in every scene that exists when the
 constraints are read, where sign-off sees one corner, so the fast scene is
 defined and read first, alone. Read second, its reference register lay 23 ps
 behind the mean at FF, and 297 hold cells padded result outputs (run r19).
+
+Each end is padded up to the hold margin and no further. By default the
+hold repair also pads ends that meet the margin narrowly, which put 5,257
+hold cells on run r21's global routes where 945 reach the margin, and took
+the result outputs from +12.9 to +46.9 ps at FF. The respin's margin is
+8 ps, 2 ps above the top's, since nothing is then kept in hand for the
+recovery stage, which keeps hold at FF at 7 ps or more in its own reading.
+With 6 ps the recovery stage stopped at +6.17 ps (run r22).
 
 In shift mode the synchronizers are bypassed, and the reset pins reach their
 reset and set pins as data, with a minimum input delay of 0. The functional
@@ -1374,10 +1385,11 @@ loads had read 254 ps at SS. The repairs also rebuild logic behind ports and
 take port buffers away (five input ports of run r19 met gates directly, which
 sign-off fails), so global route puts a ``BUFx2`` back at every port that
 then meets anything but a plain buffer, inverter or register, hold buffers
-included (448 on run r21).
+included (320 on run r22).
 
-Most groups of hold buffers that remain pad ends that miss hold at FF
-without them (runs r18 and r20, ``make hold-groups``). The span inputs are the
+The respin places 2,108 hold buffers against release 1.1's 8,383 (run r22).
+Every group of them but two cells in the collector pads ends that miss hold
+at FF without it (``make hold-groups``). The span inputs are the
 largest group of ends on ports. Their minimum input delay is 0 from the
 registers' mean clock arrival (integration notes, Pins), while the input
 register itself is clocked up to about 25 ps later at FF, through its own
@@ -1388,9 +1400,11 @@ more from the block. The memories' inputs need 55 ps of hold at FF after
 their clock, which stands 35 to 50 ps behind the registers' mean. The beat
 ring's entries are clocked through their own gates about 50 ps after the
 input registers that load them, and the bank writers and the readout have
-short paths from registers on neighbouring leaves. Two groups are not needed
-by sign-off's reading: 257 cells before the result outputs and 32 in the
-collector (run r20), which an earlier stage's reading asked for.
+short paths from registers on neighbouring leaves. The collector's two
+cells pad ends that read +5.4 ps without them, under the flow's 8 ps margin.
+The margin covers the flow's own reading of the wires but not sign-off's
+extraction, which read one trunk buffer of the tree 7 ps slower, so the
+thinnest hold end at sign-off keeps only +1.1 ps (run r22).
 
 Spare cells
 ~~~~~~~~~~~
