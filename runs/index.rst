@@ -372,11 +372,22 @@ estimated from placement and ideal clocks.
      - 0
      - 5,597 (own cells)
      - 35,690
+   * - r23_signoff
+     - all four levels
+     - clean-checkout ``make signoff`` of ``a125a0d``: SIGNOFF PASS for the
+       lane, releases 1.0, 1.1 and 1.2; figures of the respin
+     - +20.7
+     - 0
+     - +1.1
+     - 12 edges by 1
+     - 0
+     - 5,597 (own cells)
+     - 35,690
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r03_input_ring.rst, r04_first_routing.rst, r05_top_spine.rst,
 r06_top_timing.rst, r08_top_signoff.rst, r11_mutants.rst (bench and
 mutants checks only, so it has no row above), r12_top_cells_and_clocks.rst,
 r13_spine_mesh.rst, r14_leakage_recovery.rst, r15_signoff.rst, r16_rev2_eco.rst, r17_signoff.rst, r18_respin.rst, r19_signoff.rst,
-r20_respin_scenes.rst, r21_respin_signoff.rst and r22_respin_hold.rst. The figures that the sign-off
+r20_respin_scenes.rst, r21_respin_signoff.rst, r22_respin_hold.rst and r23_signoff.rst. The figures that the sign-off
 command records are in signoff.csv.

@@ -11,7 +11,7 @@ lane: release 1.0 (`hsr`), release 1.1 (`hsr_rev2`, revision 2 of the top as
 an ECO on 1.0) and release 1.2 (`hsr_respin`, revision 2 in a fresh layout
 with less hold padding and spare cells).
 
-![The routed top of release 1.0 (runs r15, r17 and r19, the same layout), without its supply straps](doc/images/hsr.png)
+![The routed top of release 1.0 (runs r15, r17, r19 and r23, the same layout), without its supply straps](doc/images/hsr.png)
 
 Release 1.1's ECO placed its new cells in the spine and along the edges
 ([doc/images/hsr_rev2_eco.png](doc/images/hsr_rev2_eco.png), new cells alone).
@@ -20,26 +20,25 @@ Release 1.2's 26 spare cell groups are ringed in
 
 ## Targets and results
 
-**Release 1.1 and release 1.0 are signed off. Release 1.2 is not signed off
-yet.** Release 1.0 is the lane and the top as first signed off (run r15).
-Release 1.1 is revision 2 of the top, which adds per-lane overflow bits to
-`STATUS` and reads `ID` as 0x48535202 (doc/interface.rst), made as an ECO on
-release 1.0's routed top with the same lanes (run r16,
-[runs/r16_rev2_eco.rst](runs/r16_rev2_eco.rst); the RTL and bench change is
-in `eco/`). Release 1.2 (`hsr_respin`) is revision 2's RTL in a fresh layout
-of the top, with hold repaired as sign-off reads it and 26 groups of spare
-cells (doc/specification.rst, Respin of the top; runs r18 to r21).
+**Releases 1.0, 1.1 and 1.2 are signed off.** Release 1.0 is the lane and
+the top as first signed off (run r15). Release 1.1 is revision 2 of the top,
+which adds per-lane overflow bits to `STATUS` and reads `ID` as 0x48535202
+(doc/interface.rst), made as an ECO on release 1.0's routed top with the same
+lanes (run r16, [runs/r16_rev2_eco.rst](runs/r16_rev2_eco.rst); the RTL and
+bench change is in `eco/`). Release 1.2 (`hsr_respin`) is revision 2's RTL in
+a fresh layout of the top, with hold repaired as sign-off reads it and 26
+groups of spare cells (doc/specification.rst, Respin of the top; runs r18 to
+r23).
 
-On a fresh clone of commit `d4ac078` with an empty build folder, `make
-signoff` rebuilt everything and gave SIGNOFF PASS for the lane, the release
-1.0 top and the release 1.1 top, and every own check of both tops passed
-(run r19, [runs/r19_signoff.rst](runs/r19_signoff.rst); excerpt in
-`runs/excerpts/signoff_r19.txt`). The databases of both releases are byte
-for byte those of the session build, whose stamps are run r17's, and their
-figures equal run r17's. The same run's respin failed two sign-off checks
-(port buffers and its own cell-area goal), which the commits after it
-address; see Release 1.2 below. The table's figures for the lane and
-releases 1.0 and 1.1 come from run r19 (equal to r17) unless the row names
+On a fresh clone of commit `a125a0d` with an empty build folder, `make
+signoff` rebuilt everything and gave SIGNOFF PASS for the lane, release 1.0,
+release 1.1 and release 1.2, and every own check of the three tops passed
+(run r23, [runs/r23_signoff.rst](runs/r23_signoff.rst); excerpt in
+`runs/excerpts/signoff_r23.txt`). `signoff run signoff/hsr_respin.toml
+--release` then passed on that build. The databases of releases 1.0 and 1.1
+are byte for byte those of runs r17 and r19, and their figures are run
+r17's. The table's figures for the lane and releases 1.0 and 1.1 come from
+run r19 (equal to r17 and r23) unless the row names
 another run. `signoff/pending` is empty. Runs are recorded in
 [runs/](runs/index.rst).
 
@@ -80,44 +79,40 @@ logic (run r17).
 
 ### Release 1.2 (`hsr_respin`)
 
-The respin is not signed off from a clean checkout. On run r19's clean
-checkout (commit `d4ac078`) it failed `electrical` (five input ports left
-without a buffer by the repairs) and its own goal on cell area (5,921.7
-against 5,900 um2), and its own bound on hold buffers (7,725 against 5,500).
-The commits after it read the fast scene first, put port buffers back after
-global route's repairs and set the bounds from run r20. On the session
-build, the layout of commit `4b0d067` (run r21) then gave SIGNOFF PASS with
-31 checks (`frozen` against release 1.1's DEF, goals and record among them),
-and its own checks passed. Figures of run r21 against release 1.1 (run r19),
-from the same bench activity and the same commands
-([runs/r21_respin_signoff.rst](runs/r21_respin_signoff.rst)):
+Figures of run r23 (clean checkout of `a125a0d`, the same layout as the
+session build's run r22) against release 1.1 (run r19), from the same bench
+activity and the same commands
+([runs/r23_signoff.rst](runs/r23_signoff.rst),
+[runs/r22_respin_hold.rst](runs/r22_respin_hold.rst)):
 
-| target | specification or goal | release 1.1 (`hsr_rev2`) | release 1.2 (`hsr_respin`, run r21) |
+| target | specification or goal | release 1.1 (`hsr_rev2`) | release 1.2 (`hsr_respin`, run r23) |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (30 checks, r19) | PASS (31 checks, session build); FAIL on r19's clean checkout at `d4ac078` |
-| setup at SS / hold at FF | slack >= 0 | +14.8 / +7.6 ps | +18.5 / +5.8 ps |
-| static IR drop, top's share | VDD and VSS <= 2.5% | 1.51% / 2.08% | 1.43% / 2.04% |
-| Vt mix after recovery | SLVT <= 35%, RVT >= 30% | 0% / 96.3% | 0% / 96.7% (from 94.1%) |
-| placed cells, spares apart | fewer than 1.1 | 41,453 | 40,206 |
-| hold buffers (own bound 7,400) | fewer than 1.1 | 8,383 (697 um2) | 6,740 (474 um2) |
-| cell area of own cells (goal 6,020 um2) | below 1.1 | 6,052.4 um2 | 5,904.6 um2 |
-| power at the workload, TT (goal 125.7 mW) | below 1.1 | 125.76 mW | 125.31 mW |
-| TT leakage of cells, before and after recovery | recorded | 7.05 uW after the ECO | 7.24 to 6.26 uW |
+| sign-off verdict | SIGNOFF PASS | PASS (30 checks, r19) | PASS (31 checks, `frozen` against 1.1's DEF and the goals among them); `--release` PASS |
+| setup at SS / hold at FF | slack >= 0 | +14.8 / +7.6 ps | +20.7 / +1.1 ps |
+| flat timing across the levels (own script) | slack >= 0 | setup +14.8 ps, hold +7.6 ps | setup +15.3 ps, hold +1.1 ps |
+| static IR drop, top's share | VDD and VSS <= 2.5% | 1.51% / 2.08% | 1.45% / 2.02% |
+| Vt mix after recovery | SLVT <= 35%, RVT >= 30% | 0% / 96.3% | 0% / 96.3% (from 92.7%) |
+| placed cells, spares apart | fewer than 1.1 | 41,453 | 35,404 |
+| hold buffers (own bound 2,320) | fewer than 1.1 | 8,383 (697 um2) | 2,108 (167 um2) |
+| cell area of own cells (goal 5,740 um2) | below 1.1 | 6,052.4 um2 | 5,596.9 um2 |
+| power at the workload, TT (goal 125.7 mW) | below 1.1 | 125.76 mW | 125.05 mW |
+| TT leakage of cells, before and after recovery | recorded | 7.05 uW after the ECO | 7.48 to 6.14 uW |
 | spare cells | about 1% of own cells in groups of ten | none | 286 in 26 groups, on the scan chains (41 uW of clock pin power at TT) |
-| scan | 37 chains, full scan | 37 flushed | 37 flushed, 32 to 35 at 1,641 or 1,642 stages |
+| scan | 37 chains, full scan | 37 flushed | 37 flushed, the chains on `clk` at 1,641 or 1,642 stages |
 | equivalence with revision 2's RTL (own proof) | proved | proved | proved, spares and scan held off |
 
-Left open in release 1.2: 257 hold cells before the result outputs and 32 in
-the collector are not needed by sign-off's reading, and no stage that asked
-for them has been found; the beat ring's hold cells grew to about 2,400
-(556 in 1.1), from the skew of its gated clock branches in the respin's
-tree; the scene session chooses the ports' reference register on the
-unwired tree, and reading the constraints after the wires broke setup at
-global route (run r20); the removal of the reset pins in shift mode is
-repaired by a stage of its own, not by the repairs, which read the
-functional mode only; the spare flip-flops all clock on `clk`, so a change in
-the `aclk` domain has no spare flop of its own clock; the port buffers put
-back after global route (448) cost cells that release 1.1 did not need.
+Left open in release 1.2: hold at FF keeps only +1.1 ps at sign-off, on a
+scan path between two bank writers that the flow's own extraction reads at
++9.3 ps, since sign-off's extraction reads one trunk buffer of the clock tree
+7 ps slower (run r22); two hold cells in the collector pad ends that meet
+hold without them, under the flow's 8 ps margin; the scene session chooses
+the ports' reference register on the unwired tree, and reading the
+constraints after the wires broke setup at global route (run r20); the
+removal of the reset pins in shift mode is repaired by a stage of its own,
+not by the repairs, which read the functional mode only; the spare
+flip-flops all clock on `clk`, so a change in the `aclk` domain has no spare
+flop of its own clock; the port buffers put back after global route (320)
+cost cells that release 1.1 did not need.
 
 What stays open or unchecked in every release, with no item failing: crosstalk and noise are
 analysed by no check of the project or of the sign-off command, and the top's
