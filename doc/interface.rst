@@ -206,9 +206,11 @@ written. One write and one read may be in progress at once.
 Registers
 ~~~~~~~~~
 
-The top has two revisions. Revision 1 is release 1.0, and revision 2 (release
-1.1) adds the per-lane overflow bits of ``STATUS`` and a new ``ID``. Ports,
-timing and every other register are the same in both.
+The top has three revisions. Revision 1 is release 1.0, and revision 2
+(releases 1.1 and 1.2) adds the per-lane overflow bits of ``STATUS`` and a new
+``ID``. Revision 3 (release 1.3) adds the lane of the first overflow to
+``STATUS`` and a new ``ID``. Ports, timing and every other register are the
+same in all three.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +225,8 @@ timing and every other register are the same in both.
      - ``ID``
      - [31:0]
      - RO
-     - 0x48535201 (revision 1), 0x48535202 (revision 2)
+     - 0x48535201 (revision 1), 0x48535202 (revision 2), 0x48535203
+       (revision 3)
      - block identification and revision
    * - 0x04
      - ``CTRL``
@@ -240,9 +243,10 @@ timing and every other register are the same in both.
    * - 0x0C
      - ``STATUS``
      - [0] ``idle``, [7:4] ``in_flight``, [8] ``overflow``, [9] ``core_reset``,
-       and in revision 2 [23:16] ``lane_overflow``
-     - RO, RO, W1C, W1C, W1C
-     - 1, 0, 0, 0, 0
+       from revision 2 [23:16] ``lane_overflow``, and in revision 3 [26:24]
+       ``first_overflow_lane``
+     - RO, RO, W1C, W1C, W1C, RO
+     - 1, 0, 0, 0, 0, 0
      - see below
    * - 0x10
      - ``TILES``
@@ -276,10 +280,17 @@ result beat has not left; ``idle`` is 1 exactly when ``in_flight`` is 0.
 ``STATUS`` (``lane_overflow[n]``) is set by the same drop when the span was
 bound for lane n's bank, that is for a row r with r mod 8 = n. Software reads it
 to find which lane's rows overflowed, and each bit is cleared on its own by
-writing 1 to it. In revision 1 these bits read 0. ``core_reset`` is set while
+writing 1 to it. In revision 1 these bits read 0. In revision 3, bits 26:24
+(``first_overflow_lane``) hold the lane n of the first span dropped while
+``overflow`` was clear, which is the lane whose row list was too short first.
+When spans bound for several lanes drop in that cycle, the lowest n is kept.
+The field holds while ``overflow`` stays set, reads 0 while ``overflow`` reads
+0, and is cleared with ``overflow`` by its write of 1, so the next drop starts
+a new record. In revisions 1 and 2 these bits read 0. ``core_reset`` is set while
 the ``clk`` domain is in reset, so software can see that ``rst_n`` has acted.
 The counters wrap at 2^32. The counters, ``in_flight``, ``idle``, ``overflow``
-and ``lane_overflow`` live on ``clk`` and clear while ``rst_n`` is low. ``ID``, ``CTRL``,
+``lane_overflow`` and ``first_overflow_lane`` live on ``clk`` and clear while
+``rst_n`` is low. ``ID``, ``CTRL``,
 ``CLEAR_DEPTH`` and ``core_reset`` live on ``aclk`` and take their reset values
 while ``aresetn`` is low.
 
@@ -300,6 +311,13 @@ Requests that meet
   (the set wins). Likewise for ``core_reset`` while the core is in reset, and
   for a ``lane_overflow`` bit in the same cycle as a drop in that lane's bank.
   A write of 1 to one ``lane_overflow`` bit leaves the other bits as they are.
+- A write of 1 to ``overflow`` that takes effect in the same ``clk`` cycle as
+  a drop, or in the cycle before it: ``overflow`` is set by that drop, and
+  ``first_overflow_lane`` takes the drop's lane (the lowest of that cycle),
+  not the lane that it held before the write. A drop in an earlier cycle is
+  cleared with ``overflow``, and the field then reads 0.
+- Drops while ``overflow`` is set, in any lane, leave ``first_overflow_lane``
+  as it is.
 - A counter event in the cycle in which ``rst_n`` acts: the counter clears.
   No event is counted from the fall of ``rst_n`` until the ``clk`` domain has
   left reset, so every counter reads 0 after the reset.
@@ -325,7 +343,8 @@ to reset the rasterizer's output stage and dispatch's input stage too;
 ``core_reset`` tells software that it happened.
 
 ``aresetn`` alone returns ``CTRL`` and ``CLEAR_DEPTH`` to their reset values,
-and leaves ``overflow`` and ``lane_overflow`` as they are.
+and leaves ``overflow``, ``lane_overflow`` and ``first_overflow_lane`` as they
+are.
 Tiles in flight are completed with the clear depth they sampled, and because
 ``enable`` is 0 again no new tile is accepted until software sets it.
 
