@@ -122,6 +122,10 @@ include eco/eco.mk
 # Respin of the top on revision 2's RTL: layout, views and checks
 include flow/respin.mk
 
+# Revision 3 of the top, a metal-only ECO on the respin: its sources, bench
+# runs, ECO, views and checks
+include eco/rev3.mk
+
 # Continuous integration
 # The lock, design, bench, mutants and coverage checks of both levels
 # (coverage since RTL freeze), the lane through
@@ -130,41 +134,47 @@ include flow/respin.mk
 
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-ci-bench: eco-source
+ci-bench: eco-source rev3-source
 	signoff run signoff/hsr_lane.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/ci/bench_hsr_lane
 	signoff run signoff/hsr.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/ci/bench_hsr
 	signoff run signoff/$(ECO).toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/ci/bench_$(ECO)
+	signoff run signoff/$(REV3).toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/ci/bench_$(REV3)
 
 ci-flow: place-hsr_lane floorplan-check-hsr_lane
 
 ci-equivalence: equivalence equivalence-placed
 
-ci-early: $(BUILD)/hsr_lane/5_scan_stitch.def $(BUILD)/hsr/synth.v $(BUILD)/hsr_rev2/synth.v $(BUILD)/hsr_respin/synth.v
+ci-early: $(BUILD)/hsr_lane/5_scan_stitch.def $(BUILD)/hsr/synth.v $(BUILD)/hsr_rev2/synth.v $(BUILD)/hsr_respin/synth.v \
+		$(BUILD)/hsr_rev3/synth.v
 	signoff run signoff/hsr_lane.toml -j $(THREADS) --early $(BUILD)/hsr_lane/5_scan_stitch.def --out $(BUILD)/ci/early_hsr_lane
 	signoff run signoff/hsr.toml -j $(THREADS) --early $(BUILD)/hsr/synth.v --out $(BUILD)/ci/early_hsr
 	signoff run signoff/$(ECO).toml -j $(THREADS) --early $(BUILD)/$(ECO)/synth.v --out $(BUILD)/ci/early_$(ECO)
 	signoff run signoff/$(RESPIN).toml -j $(THREADS) --early $(BUILD)/$(RESPIN)/synth.v --out $(BUILD)/ci/early_$(RESPIN)
+	signoff run signoff/$(REV3).toml -j $(THREADS) --early $(BUILD)/$(REV3)/synth.v --out $(BUILD)/ci/early_$(REV3)
 
 ci: ci-bench ci-flow ci-equivalence ci-early
 
 # Full sign-off
 # Both levels are built through leakage recovery to their hand-off views,
 # the lane first, since its recovered views feed the top's layout, and
-# revision 2 of the top is built from the released top by its ECO, and the
-# respin from revision 2's RTL in a layout of its own. Each level
+# revision 2 of the top is built from the released top by its ECO, the
+# respin from revision 2's RTL in a layout of its own, and revision 3 from the
+# respin by its metal-only ECO. Each level
 # is then judged, the lane before the top, whose check of levels reads the
 # lane's run. Each run records its figures in runs/signoff.csv. The project's
 # own checks run after them, whatever their verdicts, and any failure fails
 # the target.
-signoff: views views-hsr_rev2 views-hsr_respin
+signoff: views views-hsr_rev2 views-hsr_respin views-hsr_rev3
 	@status=0; \
 	signoff run signoff/hsr_lane.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/hsr_lane || status=1; \
 	signoff run signoff/hsr.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/hsr || status=1; \
 	signoff run signoff/$(ECO).toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$(ECO) || status=1; \
 	signoff run signoff/$(RESPIN).toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$(RESPIN) || status=1; \
+	signoff run signoff/$(REV3).toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$(REV3) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-$(ECO) || status=1; \
 	$(MAKE) --no-print-directory own-checks-$(RESPIN) || status=1; \
+	$(MAKE) --no-print-directory own-checks-$(REV3) || status=1; \
 	exit $$status
 
 # Layout of both levels to their hand-off views

@@ -229,3 +229,10 @@ set recover_batches {2000 200 20 1}
 if {[file tail $build_dir] eq "hsr_respin"} {
     source [file join [file dirname [info script]] hsr_respin.tcl]
 }
+
+# Revision 3 is a metal-only change on the respin's database, with the
+# respin's settings and those of hsr_rev3.tcl.
+if {[file tail $build_dir] eq "hsr_rev3"} {
+    source [file join [file dirname [info script]] hsr_respin.tcl]
+    source [file join [file dirname [info script]] hsr_rev3.tcl]
+}

@@ -64,6 +64,47 @@ if {!$total} {
 set spares [expr {[dict exists $count "spare cells"] ? [dict get $count "spare cells"] : 0}]
 say [format "  %-34s %7d" "total without spare cells" [expr {$total - $spares}]]
 
+# Spare cells in use: a gate or flip-flop with an input off its group's
+# tie-low net, or a tie-high cell that drives a net. The tie-low cells hold
+# the unused ones and are counted with them.
+set used {}
+set unused 0
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_} [$inst getName]] || ![counted_cell [$inst getMaster]]} {
+        continue
+    }
+    set in_use 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && $pin ni {CLK SE SI} && ![string match spare_*_low [$net getName]]} {
+            set in_use 1
+        }
+        if {[string match TIEHI* [[$inst getMaster] getName]] && [$iterm isOutputSignal]} {
+            set in_use 1
+        }
+    }
+    if {$in_use} {
+        dict lappend used [[$inst getMaster] getName] [$inst getName]
+    } else {
+        incr unused
+    }
+}
+set in_use [llength [concat {*}[dict values $used]]]
+say [format "  %-34s %7d" "spare cells in use" $in_use]
+dict for {master names} $used {
+    say [format "    %-32s %7d  %s" $master [llength $names] [lsort -dictionary $names]]
+}
+say [format "  %-34s %7d" "spare cells unused" $unused]
+if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+    if {$in_use != $::env(CHECK_SPARES_USED)} {
+        check_failed "$in_use spare cells in use, not the $::env(CHECK_SPARES_USED) of the change"
+    }
+}
+
 # Bounds where the level sets them
 set holds [expr {[dict exists $count "hold buffers"] ? [dict get $count "hold buffers"] : 0}]
 if {[info exists ::env(CHECK_MAX_HOLD)] && $::env(CHECK_MAX_HOLD) ne ""} {
