@@ -1475,3 +1475,33 @@ leakage for all 286 cells (run r20, ``make spare-power``), about 0.05% of the
 top's power at default activity. The spares count in the Vt mix, the drop and
 the leakage like any cell, and every cell table gives them apart from the
 function's cells.
+
+Revision 3 (release 1.3, in progress)
+-------------------------------------
+
+Revision 3 adds ``STATUS[26:24]`` ``first_overflow_lane``: the lane n (row
+mod 8) of the first span dropped while ``overflow`` was clear, the lowest n
+when several lanes drop in one cycle, held while ``overflow`` stays set,
+read as 0 while ``overflow`` is 0, and cleared with ``overflow`` at core
+reset. ``ID`` reads 0x48535203. The meeting of a drop with the write that
+clears ``overflow`` is given in doc/interface.rst (STATUS, and the requests
+that meet). Ports, every other register bit, port timing, modes, scan ports
+and the lane are those of revision 2.
+
+The change is made on release 1.2's final database by rewiring spare cells
+alone (level ``hsr_rev3``; ``eco/rev3.mk`` and runs/r24_rev3_eco.rst, which
+gives the mapping, the layers changed and what is still open). The field is
+held by three spare flip-flops, each in its place on its chain; its logic
+uses spare gates of the kinds listed under Spare cells, with a spare
+``BUFx4`` wherever a weak driver would otherwise take more wire than its
+slew allows.
+
+Finding against the spare mix. The groups stand where the synthesized cells
+are dense, which is the crossbar and the banks. The register block, whose
+status and read logic lies within about 30 x 10 um, has two groups within
+20 um of it, which gave 12 of revision 3's gates; the other 33 spare cells
+that it uses, its three flip-flops among them, came from groups 40 to 80 um
+away (run r24), and weak drivers over that distance set the
+placement of the change by slew rather than by wire. A later respin should
+place some groups by function, beside the register block and the ports'
+registers, and not by share of cells alone.

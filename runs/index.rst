@@ -383,11 +383,23 @@ estimated from placement and ideal clocks.
      - 0
      - 5,597 (own cells)
      - 35,690
+   * - r24_rev3_eco
+     - hsr_rev3
+     - revision 3 as a metal-only change on release 1.2, session build;
+       figures of the ECO stage's own timing on sign-off's extraction, not
+       yet a passing sign-off
+     - +19.8
+     - 0
+     - +1.1
+     - n/a (no new global route)
+     - 0 (routing check of the spliced layout)
+     - 5,597 (own cells, unchanged)
+     - 35,690 (unchanged)
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r03_input_ring.rst, r04_first_routing.rst, r05_top_spine.rst,
 r06_top_timing.rst, r08_top_signoff.rst, r11_mutants.rst (bench and
 mutants checks only, so it has no row above), r12_top_cells_and_clocks.rst,
 r13_spine_mesh.rst, r14_leakage_recovery.rst, r15_signoff.rst, r16_rev2_eco.rst, r17_signoff.rst, r18_respin.rst, r19_signoff.rst,
-r20_respin_scenes.rst, r21_respin_signoff.rst, r22_respin_hold.rst and r23_signoff.rst. The figures that the sign-off
+r20_respin_scenes.rst, r21_respin_signoff.rst, r22_respin_hold.rst, r23_signoff.rst and r24_rev3_eco.rst. The figures that the sign-off
 command records are in signoff.csv.

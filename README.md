@@ -9,7 +9,8 @@ hardened in ASAP7 at 943 ps as two levels: the lane `hsr_lane`, placed eight
 times, and the top `hsr` with ten SRAMs. Three releases of the top share the
 lane: release 1.0 (`hsr`), release 1.1 (`hsr_rev2`, revision 2 of the top as
 an ECO on 1.0) and release 1.2 (`hsr_respin`, revision 2 in a fresh layout
-with less hold padding and spare cells).
+with less hold padding and spare cells). Release 1.3 (`hsr_rev3`, revision 3
+as a metal-only change on 1.2) is in progress and not signed off.
 
 ![The routed top of release 1.0 (runs r15, r17, r19 and r23, the same layout), without its supply straps](doc/images/hsr.png)
 
@@ -76,6 +77,30 @@ lane bits alike from a drop a cycle later, as for `overflow` in release 1.0;
 setup of the revision 2 top is 0.4 ps lower than release 1.0's, on the
 `SPANS` counter's carry from bit 0, whose net now also feeds the new read
 logic (run r17).
+
+### Release 1.3 (`hsr_rev3`): in progress, not signed off
+
+Release 1.3 is revision 3 of the top: `STATUS[26:24]` `first_overflow_lane`
+and `ID` 0x48535203 (doc/interface.rst), made as a metal-only change on
+release 1.2's final database by rewiring its spare cells, with no cell
+added, removed, moved or resized (`make views-hsr_rev3`,
+[runs/r24_rev3_eco.rst](runs/r24_rev3_eco.rst)). On this commit's session
+build the change uses 42 spare gates and 3 spare flip-flops in 9 groups,
+changes the masks of M1, V1, M2, V2 and M3 only, and reads, in the ECO's
+own timing on sign-off's extraction, setup +19.8 ps at SS and hold +1.1 ps
+at FF for the whole top, with the new paths at +36.0 ps and +46.3 ps (run
+r24). Revision 3's bench passes (its field checks run inside the
+`lane_overflow` run, since the design file allows twelve runs) and fails on
+three broken copies of the RTL (`make bench-rev3-broken`).
+
+Open for release 1.3: no full sign-off run of the final layout has passed
+yet (a first layout failed on a bench run count, an open net in the
+extracted wire and one slew of 0.3204 ns, all addressed since, run r24);
+no clean-checkout `make signoff` with revision 3 and no `--release` run;
+the own checks, the picture of used spares, the `nets_rerouted` goal, and
+the integration notes for revision 3 are still to do. The spare groups lie
+40 um or more from the register block except two, which the record lists
+as a finding against the spare mix.
 
 ### Release 1.2 (`hsr_respin`)
 
@@ -147,6 +172,9 @@ level off. The test command is `make test`.
 | `make own-checks-hsr_rev2` | equivalence of the ECO's netlist and the own checks on revision 2 |
 | `make views-hsr_respin` | release 1.2: revision 2's RTL through every layout stage of the top, with spare cells, to its views in `build/hsr_respin/views` |
 | `make own-checks-hsr_respin` | equivalence of the respin's netlist with revision 2's RTL, the own checks on the respin, its cell kinds with the bounds on hold and spare cells, and the reports below |
+| `make views-hsr_rev3` | release 1.3: revision 3's patched sources, synthesis, the metal-only change on release 1.2's database, its GDS and views in `build/hsr_rev3/views` |
+| `make bench-rev3-broken` | revision 3's bench on three copies of its RTL with the new field's rule broken; each must fail |
+| `make own-checks-hsr_rev3` | equivalence of revision 3's netlist and the own checks on it |
 | `make hold-groups` | hold buffers of releases 1.1 and 1.2 by what they pad, with the hold slack at FF of their ends with and without them |
 | `make spare-power` | power of the respin's spare cells at TT |
 | `make recovery-figures` | Vt mix and leakage at TT of each level before and after leakage recovery |
@@ -164,7 +192,7 @@ them changes.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file (release 1.0) |
-| `eco/` | revision 2 of the top: RTL and bench patches, and its make rules |
+| `eco/` | revisions 2 and 3 of the top: RTL and bench patches, revision 3's change in spare gate kinds and its bindings, and their make rules |
 | `sim/` | simulation models of the two memory macros |
 | `tb/` | reference model and self-checking testbench |
 | `designs/` | design descriptions for the sign-off command |
