@@ -232,11 +232,41 @@ Open at the end of this session
   verdict is given below if it ended before the session did.
 * ``make signoff`` from a clean checkout with revision 3 has not run, nor
   ``--release`` on ``hsr_rev3``.
-* The own checks on ``hsr_rev3`` (scan flush with the used spare
-  flip-flops, four-state reset, flat timing, Vt mix, leakage, physical
-  targets, cell kinds with 45 spares in use) have not run on the final
-  layout.
-* The picture with used and unused spares (``make
-  doc/images/hsr_rev3_spares.png``) is not made, the ``nets_rerouted`` goal
-  is not set from a passing run, and the integration notes and the
-  specification do not yet describe revision 3's timing arcs.
+* The ``nets_rerouted`` goal is not set from a passing run, and the
+  integration notes do not yet describe revision 3's timing arcs.
+
+Own checks on the final layout
+------------------------------
+
+Run one by one on this session's build (not as ``make
+own-checks-hsr_rev3`` in one call):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - equivalence with revision 3's RTL (``make equivalence-hsr_rev3``)
+     - proved (exit 0), spares named after their registers, scan held off
+   * - scan flush
+     - PASS: 37 chains, lengths 1 x 127, 24 x 1,550, 8 x 1,551, 3 x 1,641,
+       1 x 1,642, as in release 1.2; 0 mismatches
+   * - four-state reset check, RTL and netlist
+     - PASS: 551 checks each, none unknown (the same count as revision 2;
+       whether the check reads ``STATUS[26:24]`` was not examined)
+   * - Vt mix
+     - PASS: 0% SLVT, 3.7% LVT, 96.3% RVT of 35,690 cells
+   * - leakage at TT
+     - PASS: cells 6.138 uW, as release 1.2 after recovery
+   * - physical targets
+     - PASS
+   * - cell kinds
+     - PASS: 45 spare cells in use (3 ``BUFx4``, 4 ``AO22x1``, 3
+       ``SDFHx1``, 7 ``NOR2x1``, 7 ``AOI21x1``, 4 ``NAND2x1``, 6
+       ``OAI21x1`` and 11 ``INVx2``), 241 unused
+   * - flat timing with the lanes
+     - running at the end of the session; no result
+
+``doc/images/hsr_rev3_spares.png`` (``make doc/images/hsr_rev3_spares.png``,
+from this session's final DEF) rings the 26 spare groups in red and marks
+the 45 cells in use in green.
