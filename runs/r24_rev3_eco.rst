@@ -228,8 +228,18 @@ by the change, so its +1.1 ps stays as in release 1.2.
 Open at the end of this session
 -------------------------------
 
-* A full sign-off run of this session's final layout was started; its
-  verdict is given below if it ended before the session did.
+* A full sign-off run of this session's final layout (``signoff run
+  signoff/hsr_rev3.toml -j 8``, without ``--record``) had not ended when
+  the session did. By then these checks had passed: lock, size, structure,
+  design, bench, crossings, equiv, coverage, frozen (21 items, base_layers
+  and clock_tree kept, no ``except``), gatesim, rtl, placement, grid,
+  parasitics, electrical (13 items), slack (45 items), corners, mutants,
+  lvs, power, macros, exceptions, constrained, clocks, sdc, ir and routing;
+  antenna is N/A (the kit has no antenna rules). drc, levels, goals, faults
+  and record had not reported. record would fail in this run, since no
+  row of ``hsr_rev3`` is in runs/signoff.csv until a run with ``--record``.
+  The flat timing check, which reads that run's report, failed for want of
+  it ("no sign-off report ... to compare with") and is to be run again.
 * ``make signoff`` from a clean checkout with revision 3 has not run, nor
   ``--release`` on ``hsr_rev3``.
 * The ``nets_rerouted`` goal is not set from a passing run, and the

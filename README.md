@@ -93,12 +93,17 @@ r24). Revision 3's bench passes (its field checks run inside the
 `lane_overflow` run, since the design file allows twelve runs) and fails on
 three broken copies of the RTL (`make bench-rev3-broken`).
 
-Open for release 1.3: no full sign-off run of the final layout has passed
-yet (a first layout failed on a bench run count, an open net in the
-extracted wire and one slew of 0.3204 ns, all addressed since, run r24);
-no clean-checkout `make signoff` with revision 3 and no `--release` run;
-the own checks, the picture of used spares, the `nets_rerouted` goal, and
-the integration notes for revision 3 are still to do. The spare groups lie
+Open for release 1.3: no full sign-off run of the final layout has ended
+yet. A first layout failed on a bench run count, an open net in the
+extracted wire and one slew of 0.3204 ns, all addressed since; on the final
+layout of run r24, 26 checks had passed (frozen, parasitics, electrical,
+slack and lvs among them) and drc, levels, goals, faults and record had not
+reported when the session ended. No clean-checkout `make signoff` with
+revision 3 and no `--release` run have been made; flat timing with the
+lanes, the `nets_rerouted` goal and the integration notes for revision 3
+are still to do. The other own checks pass on the session build, and the
+used and unused spares are marked in
+[doc/images/hsr_rev3_spares.png](doc/images/hsr_rev3_spares.png). The spare groups lie
 40 um or more from the register block except two, which the record lists
 as a finding against the spare mix.
 
