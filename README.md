@@ -96,7 +96,7 @@ three broken copies of the RTL (`make bench-rev3-broken`).
 Open for release 1.3: no full sign-off run of the final layout has ended
 yet. A first layout failed on a bench run count, an open net in the
 extracted wire and one slew of 0.3204 ns, all addressed since; on the final
-layout of run r24, 26 checks had passed (frozen, parasitics, electrical,
+layout of run r24, 27 checks had passed (frozen, parasitics, electrical,
 slack and lvs among them) and drc, levels, goals, faults and record had not
 reported when the session ended. No clean-checkout `make signoff` with
 revision 3 and no `--release` run have been made; flat timing with the
