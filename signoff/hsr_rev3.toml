@@ -38,3 +38,13 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Nets whose wires differ from release 1.2's: the first run that met the
+# other goals counted 77: the 42 new nets and 35 existing nets whose
+# connections changed (nets that the new gates tap or now drive, the three spare
+# flip-flops' scan nets and the tie nets of the used groups), run r24's
+# record; bound at about a tenth over, so that a rebuild that grows the
+# change is seen.
+[[goal]]
+figure = "nets_rerouted"
+max = 85
