@@ -203,6 +203,53 @@ lanes. For the chip it differs from release 1.1 only in these points:
 The span inputs' minimum input delay of 0 is padded inside the block by up to
 about 35 ps at FF, and the chip must still meet it as stated above.
 
+Revision 3 (release 1.3)
+------------------------
+
+Revision 3 adds ``STATUS[26:24]`` ``first_overflow_lane`` and reads ``ID`` as
+0x48535203 (interface, Registers). It was made on release 1.2's final
+database by rewiring spare cells and routing alone: no cell was added,
+removed, moved or resized, and the layers V0 and V3 to Pad are those of
+release 1.2. For the chip it differs from release 1.2 only in these points:
+
+- Ports, pin shapes and order, outline, supply pins, port budgets, modes and
+  the abstract are those of release 1.2; the sign-off of revision 3 checks
+  them against release 1.2's DEF. The LEF is written anew from the same
+  layout and holds the same lines as release 1.2's, with the supply pins
+  listed first.
+- The scan chains keep their order and lengths. The three spare flip-flops
+  that now hold the field stay where they were on their chains, so a chain
+  still inverts once per stage and the tester's lengths are those of the
+  respin in the table above. What they shift out now depends on the field.
+- The views are new files of the same names, in ``build/hsr_rev3/views/``
+  (``make views-hsr_rev3``).
+- Software that tells the revisions apart reads ``ID``.
+
+Timing arcs. Revision 3's timing models are written from the parasitics of
+OpenROAD's extractor, which its final stage uses since it reads long wires
+and diagonal coupling as the sign-off command does. Release 1.2's models were
+written from the router's own extraction. ``make arcs-hsr_rev3`` writes
+release 1.2's SS and FF models again from the first extraction and compares
+each arc at 20 ps of transition and 10 fF of load, 0.5 ps being counted as a
+move (``scripts/lib_arc_diff.py``; reports in ``build/hsr_rev3/reports/``).
+On the session build of run r24:
+
+- Against release 1.2's models with the same extraction, the change moves
+  only the ``aclk`` ``minimum_period``, from 1,114 to 1,291 ps at SS and from
+  557 to 645 ps at FF, and ``spn_ready``'s clock-to-output by under 1 ps. The
+  period of ``aclk`` is 1,886 ps. The longest ``aclk`` register path is now
+  the read of ``STATUS[24]``: from ``u_config.read_word[3]`` through the read
+  multiplexer and two spare gates to ``u_config.s_axi_rdata[24]``, with
+  595 ps of slack at SS where release 1.2's longest had 778 ps
+  (``build/hsr_rev3/aclk_paths.txt`` and ``build/hsr_respin_rcx/aclk_paths.txt``).
+  Every other port arc is within 0.5 ps of release 1.2's.
+- Against release 1.2's files as handed off, 2,291 of 2,328 arcs at SS and
+  2,309 at FF differ by more than 0.5 ps, by -23 to +25 ps at SS and -18 to
+  +23 ps at FF, from the extraction alone; the largest is ``scan_out[13]``'s
+  clock-to-output. The chip should time the block with release 1.3's files.
+  Release 1.0 to 1.2's models stand as released and carry the same
+  difference from the extraction that sign-off reads.
+
 Layers and power
 ----------------
 

@@ -230,3 +230,41 @@ doc/images/hsr_rev3_spares.png: $(R3)/final.def $(R3)/reports/spare_eco.rpt scri
 		openroad -no_init -no_splash -exit scripts/picture.tcl > $(R3)/picture.log 2>&1
 	$(PYTHON_EXE) scripts/mark_spares.py $@ $(RB)/reports/spares.rpt $(R3)/reports/spare_eco.rpt "$(RESPIN_PICTURE_AREA)"
 pictures: doc/images/hsr_rev3_spares.png
+
+# Timing arcs that the change moved
+# Revision 3's models are written from the parasitics of OpenROAD's extractor
+# and release 1.2's from the router's. Release 1.2's final layout is
+# extracted as revision 3's was and its SS and FF models are written again
+# under $(BUILD)/hsr_respin_rcx, so that the reports tell the arcs that the
+# extraction moved (arcs_extraction_*) from those that the change moved
+# (arcs_change_*), each read at 20 ps of transition and 10 fF of load
+# (scripts/lib_arc_diff.py; doc/integration.rst, Revision 3).
+R12X := $(BUILD)/hsr_respin_rcx
+ARC_CORNERS := ss ff
+.PHONY: arcs-$(REV3)
+.PRECIOUS: $(R12X)/final.spef $(R12X)/hsr_%.lib
+
+$(R12X)/final.spef: $(BUILD)/hsr_respin/final.odb $(BUILD)/hsr_respin/final.def flow/rcx_release.tcl flow/rcx_extract.tcl
+	@mkdir -p $(@D)/logs
+	@ln -sfn ../hsr_respin/final.odb $(@D)/final.odb
+	@ln -sfn ../hsr_respin/final.def $(@D)/final.def
+	$(call layout_stage,rcx,rcx_release,hsr)
+$(R12X)/hsr_%.lib: $(R12X)/final.spef flow/views.tcl
+	$(call layout_stage,view_$*,views,hsr,VIEW=$*)
+
+$(R3)/reports/arcs_extraction_%.txt: $(BUILD)/hsr_respin/views/hsr_%.lib $(R12X)/hsr_%.lib scripts/lib_arc_diff.py
+	@mkdir -p $(@D)
+	python3 scripts/lib_arc_diff.py $(word 1,$^) $(word 2,$^) 0.5 > $@.new && mv $@.new $@
+$(R3)/reports/arcs_change_%.txt: $(R12X)/hsr_%.lib $(R3)/views/hsr_%.lib scripts/lib_arc_diff.py
+	@mkdir -p $(@D)
+	python3 scripts/lib_arc_diff.py $(word 1,$^) $(word 2,$^) 0.5 > $@.new && mv $@.new $@
+
+# The longest aclk register paths of both layouts at SS, with the same extraction
+$(R12X)/aclk_paths.txt: $(R12X)/final.spef flow/register_paths.tcl
+	$(call layout_stage,aclk_paths,register_paths,hsr,PATHS_CLOCK=aclk PATHS_REPORT=$@)
+$(R3)/aclk_paths.txt: $(R3)/final.spef flow/register_paths.tcl
+	$(call layout_stage,aclk_paths,register_paths,hsr,PATHS_CLOCK=aclk PATHS_REPORT=$@)
+
+arcs-$(REV3): $(foreach corner,$(ARC_CORNERS),$(R3)/reports/arcs_extraction_$(corner).txt $(R3)/reports/arcs_change_$(corner).txt)
+arcs-$(REV3): $(R12X)/aclk_paths.txt $(R3)/aclk_paths.txt
+	@for file in $(filter %.txt,$^); do echo "$$file: $$(head -1 $$file)"; sed -n 2,4p $$file; done
