@@ -1,4 +1,5 @@
-// Control outputs known after reset, from an all-X start
+// Control outputs known after reset, from an all-X start, and every
+// register known when read once both resets have ended
 
 `timescale 1ps/1ps
 
@@ -54,9 +55,9 @@ module reset_x_tb;
         .s_axi_bresp   (s_axi_bresp),
         .s_axi_bvalid  (s_axi_bvalid),
         .s_axi_bready  (1'b1),
-        .s_axi_araddr  (12'h0),
+        .s_axi_araddr  (araddr),
         .s_axi_arprot  (3'h0),
-        .s_axi_arvalid (1'b0),
+        .s_axi_arvalid (arvalid),
         .s_axi_arready (s_axi_arready),
         .s_axi_rdata   (s_axi_rdata),
         .s_axi_rresp   (s_axi_rresp),
@@ -98,6 +99,10 @@ module reset_x_tb;
     int unknown = 0;
     int checks = 0;
 
+    // Register reads on the configuration port
+    logic [11:0] araddr = 12'h0;
+    logic        arvalid = 1'b0;
+
     task automatic check(string name, logic [7:0] value, int width, int cycle);
         checks++;
         if ($isunknown(value)) begin
@@ -106,6 +111,48 @@ module reset_x_tb;
             unknown++;
         end
     endtask
+
+    // Once both resets have ended, each register from ID (0x00) to PASSES
+    // (0x1C) is read once. Every bit read must be known, and STATUS[26:16]
+    // (lane_overflow and first_overflow_lane, which read 0 in revision 1)
+    // must read 0. Signals are set and sampled at falling aclk edges, so a
+    // handshake is seen where the block takes it, at the next rising edge.
+    bit reads_done = 1'b0;
+    int reads = 0;
+    initial begin : register_reads
+        int waited;
+        wait (aresetn === 1'b1);
+        repeat (4) @(negedge aclk);
+        for (int index = 0; index < 8; index++) begin
+            araddr <= 12'(4 * index);
+            arvalid <= 1'b1;
+            waited = 0;
+            do begin
+                @(negedge aclk);
+                waited++;
+            end while (s_axi_arready !== 1'b1 && waited < 16);
+            @(posedge aclk);
+            arvalid <= 1'b0;
+            waited = 0;
+            do begin
+                @(negedge aclk);
+                waited++;
+            end while (s_axi_rvalid !== 1'b1 && waited < 16);
+            checks++;
+            if (s_axi_rvalid !== 1'b1 || $isunknown(s_axi_rdata)) begin
+                $display("read of 0x%02h: rvalid %b, rdata %b", 4 * index, s_axi_rvalid, s_axi_rdata);
+                unknown++;
+            end else if (index == 3 && s_axi_rdata[26:16] !== 11'd0) begin
+                $display("read of STATUS: bits 26:16 are %b, not 0", s_axi_rdata[26:16]);
+                unknown++;
+            end else begin
+                reads++;
+                $display("read of 0x%02h: %08h", 4 * index, s_axi_rdata);
+            end
+            @(posedge aclk);
+        end
+        reads_done = 1'b1;
+    end
 
     // Both resets are low from time 0, when everything else is X. rst_n
     // rises after 16 clk edges and aresetn after 16 aclk edges. From the end
@@ -130,6 +177,7 @@ module reset_x_tb;
             if (cycle >= release_cycle)
                 check("s_axi awready, wready, bvalid, arready, rvalid", axi_controls, 5, cycle);
         end
+        wait (reads_done);
         $display("rst_n released at clk edge %0d, aresetn at %0d, checked to %0d", RESET_CYCLES, release_cycle,
                  release_cycle + AFTER_CYCLES);
         $display("checks %0d, unknown %0d", checks, unknown);
