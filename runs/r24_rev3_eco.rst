@@ -228,6 +228,11 @@ by the change, so its +1.1 ps stays as in release 1.2.
 Open at the end of this session
 -------------------------------
 
+(Run r25 has since closed the first three items on a clean build: the
+whole sign-off run of revision 3 passed with 30 checks, drc, levels and the
+goals among them, ``nets_rerouted`` is bounded at 85 from its 77, and the
+integration notes describe revision 3's timing arcs.)
+
 * A full sign-off run of this session's final layout (``signoff run
   signoff/hsr_rev3.toml -j 8``, without ``--record``) had not ended when
   the session did. By then these checks had passed: lock, size, structure,
@@ -262,8 +267,10 @@ own-checks-hsr_rev3`` in one call):
      - PASS: 37 chains, lengths 1 x 127, 24 x 1,550, 8 x 1,551, 3 x 1,641,
        1 x 1,642, as in release 1.2; 0 mismatches
    * - four-state reset check, RTL and netlist
-     - PASS: 551 checks each, none unknown (the same count as revision 2;
-       whether the check reads ``STATUS[26:24]`` was not examined)
+     - PASS: 551 checks each, none unknown (the same count as revision 2).
+       This version of the check read no register; from commit ``3dd47c9``
+       it reads every register after reset (run r25: 559 checks, none
+       unknown)
    * - Vt mix
      - PASS: 0% SLVT, 3.7% LVT, 96.3% RVT of 35,690 cells
    * - leakage at TT

@@ -69,3 +69,21 @@ hsr_rev2,setup_slack_ns,0.014846
 hsr_rev2,synth_cells,26062
 hsr_rev2,timed_endpoints,31946
 hsr_rev2,wire_length_um,919695
+hsr_rev3,bench_tile_cycles,128
+hsr_rev3,bench_tile_cycles_four_heavy,128
+hsr_rev3,bench_tile_cycles_one_heavy,128
+hsr_rev3,bench_tile_cycles_two_spans,128
+hsr_rev3,cell_area_um2,5596.87
+hsr_rev3,core_area_um2,115617
+hsr_rev3,die_area_um2,118394
+hsr_rev3,excepted_endpoints,442
+hsr_rev3,exceptions,10
+hsr_rev3,hold_slack_ns,0.001087
+hsr_rev3,max_delays_ns,2.829
+hsr_rev3,multicycles,3
+hsr_rev3,period_ns,0.943
+hsr_rev3,power_mw,125.057
+hsr_rev3,setup_slack_ns,0.020732
+hsr_rev3,synth_cells,26071
+hsr_rev3,timed_endpoints,32004
+hsr_rev3,wire_length_um,906777

@@ -10,7 +10,8 @@ times, and the top `hsr` with ten SRAMs. Three releases of the top share the
 lane: release 1.0 (`hsr`), release 1.1 (`hsr_rev2`, revision 2 of the top as
 an ECO on 1.0) and release 1.2 (`hsr_respin`, revision 2 in a fresh layout
 with less hold padding and spare cells). Release 1.3 (`hsr_rev3`, revision 3
-as a metal-only change on 1.2) is in progress and not signed off.
+as a metal-only change on 1.2) has passed its sign-off run but is not yet
+signed off as a release (below).
 
 ![The routed top of release 1.0 (runs r15, r17, r19 and r23, the same layout), without its supply straps](doc/images/hsr.png)
 
@@ -78,34 +79,58 @@ setup of the revision 2 top is 0.4 ps lower than release 1.0's, on the
 `SPANS` counter's carry from bit 0, whose net now also feeds the new read
 logic (run r17).
 
-### Release 1.3 (`hsr_rev3`): in progress, not signed off
+### Release 1.3 (`hsr_rev3`): sign-off run passed, release not yet signed off
 
 Release 1.3 is revision 3 of the top: `STATUS[26:24]` `first_overflow_lane`
 and `ID` 0x48535203 (doc/interface.rst), made as a metal-only change on
 release 1.2's final database by rewiring its spare cells, with no cell
 added, removed, moved or resized (`make views-hsr_rev3`,
-[runs/r24_rev3_eco.rst](runs/r24_rev3_eco.rst)). On this commit's session
-build the change uses 42 spare gates and 3 spare flip-flops in 9 groups,
-changes the masks of M1, V1, M2, V2 and M3 only, and reads, in the ECO's
-own timing on sign-off's extraction, setup +19.8 ps at SS and hold +1.1 ps
-at FF for the whole top, with the new paths at +36.0 ps and +46.3 ps (run
-r24). Revision 3's bench passes (its field checks run inside the
-`lane_overflow` run, since the design file allows twelve runs) and fails on
-three broken copies of the RTL (`make bench-rev3-broken`).
+[runs/r24_rev3_eco.rst](runs/r24_rev3_eco.rst)). The change uses 42 spare
+gates and 3 spare flip-flops in 9 groups and changes the masks of M1, V1,
+M2, V2 and M3 only.
 
-Open for release 1.3: no full sign-off run of the final layout has ended
-yet. A first layout failed on a bench run count, an open net in the
-extracted wire and one slew of 0.3204 ns, all addressed since; on the final
-layout of run r24, 27 checks had passed (frozen, parasitics, electrical,
-slack and lvs among them) and drc, levels, goals, faults and record had not
-reported when the session ended. No clean-checkout `make signoff` with
-revision 3 and no `--release` run have been made; flat timing with the
-lanes, the `nets_rerouted` goal and the integration notes for revision 3
-are still to do. The other own checks pass on the session build, and the
-used and unused spares are marked in
-[doc/images/hsr_rev3_spares.png](doc/images/hsr_rev3_spares.png). The spare groups lie
-40 um or more from the register block except two, which the record lists
-as a finding against the spare mix.
+On a fresh clone of commit `3dd47c9`, whose build is byte for byte the
+session build of all five levels, `signoff run signoff/hsr_rev3.toml
+--record` gave **SIGNOFF PASS, 30 checks** (run r25,
+[runs/r25_signoff.rst](runs/r25_signoff.rst); excerpt in
+`runs/excerpts/signoff_r25.txt`; the hsr_rev3 rows of `runs/signoff.csv`
+come from it):
+
+| target | specification or goal | release 1.2 (`hsr_respin`, run r23) | release 1.3 (`hsr_rev3`, run r25) |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS (31 checks); `--release` PASS | PASS (30 checks); `--release` not yet ended |
+| frozen against release 1.2's DEF, no `except` | base_layers, clock_tree and untouched layers kept | | 21 of 21 items, 0 changes (V0, V3, M4 to V9, Pad) |
+| size of the change (own goals) | 0 cells added, removed, moved, resized; nets rerouted at most 85 | | 0, 0, 0, 0; 77 nets |
+| setup at SS / hold at FF | slack >= 0 | +20.7 / +1.1 ps | +20.7 / +1.1 ps (+1.087) |
+| flat timing across the levels (own script) | slack >= 0 | setup +15.3 ps, hold +1.1 ps | setup +15.3 ps, hold +1.1 ps |
+| static IR drop, top's share | VDD and VSS <= 2.5% | 1.45% / 2.02% | 1.45% / 2.02% |
+| power at the workload, TT | recorded | 125.05 mW | 125.06 mW |
+| TT leakage of cells | recorded | 6.14 uW | 6.138 uW |
+| scan | 37 chains, full scan | 37 flushed | 37 flushed, the same lengths, 3 spare flip-flops now holding the field |
+| four-state reset check | no control output or register bit unknown after reset | pass | 559 checks on RTL and netlist, every register read, none unknown |
+| equivalence with the revision's RTL (own proof) | proved | proved | proved, spares and scan held off |
+| spare cells | | 286 in 26 groups | 45 in use, 241 unused ([doc/images/hsr_rev3_spares.png](doc/images/hsr_rev3_spares.png)) |
+
+Revision 3's bench passes (its field checks run inside the `lane_overflow`
+run, since the design file allows twelve runs) and fails on three broken
+copies of the RTL (`make bench-rev3-broken`). The integration notes
+(doc/integration.rst, Revision 3) say what the chip sees change: the same
+abstract and chains; with the same extraction only `aclk`'s minimum period
+moves (the `STATUS[24]` read now runs through two spare gates, 595 ps of
+slack at SS), while revision 3's views, written from OpenROAD's extractor,
+differ from release 1.2's by up to 25 ps on most arcs from the extraction
+alone (`make arcs-hsr_rev3`).
+
+Open for release 1.3: the clean-checkout `make signoff` of run r25 was
+stopped after the lane and release 1.0 had passed (the same figures as run
+r23), so no single clean `make signoff` has yet judged all five levels with
+revision 3, and the own checks of releases 1.0 to 1.2 were not run on that
+build. `signoff run signoff/hsr_rev3.toml --release` on that build had not ended when this was written. The spare groups lie 40 um or more from the register
+block except two, a finding against the spare mix (doc/specification.rst);
+the read path of `STATUS[26:24]` therefore runs to distant groups. The
+views of releases 1.0 to 1.2 were written from the router's extraction,
+which reads boundary arcs up to 25 ps apart from the extraction that
+sign-off uses.
 
 ### Release 1.2 (`hsr_respin`)
 
