@@ -25,7 +25,7 @@ Build
 -----
 
 The clean build rebuilt the lane, releases 1.0, 1.1 and 1.2 and revision 3
-to their hand-off views in 25 minutes. The final DEFs and GDS of all five
+to their hand-off views in under 25 minutes. The final DEFs and GDS of all five
 levels are byte for byte those of the session build in
 ``/var/cache/hsr-s8`` (sha256 compared, first 16 digits):
 
@@ -153,7 +153,7 @@ What failed on the way
   output folder first, and the clean run's own release 1.0 run answered
   ``SIGNOFF ERROR: another run is using build/signoff/hsr``. With three
   sign-off runs going, memory ran out and the kernel ended the session
-  build's revision 3 run (``-j 6``) during drc, after 24 checks had
+  build's revision 3 run (``-j 6``) during drc, after 27 checks had
   passed. Both runs were stopped; the clone of this run lies under
   ``/work`` so that ``lock`` finds the locked files, which the runs under
   ``/var/cache`` marked N/A.
