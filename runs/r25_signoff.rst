@@ -140,6 +140,24 @@ and ``flat-timing-hsr_rev3``, one by one, ``THREADS=4``):
        below zero, the netlists and parasitics of this run and of the lane's
        (as release 1.2: setup +15.3 ps, hold +1.1 ps)
 
+Release run
+-----------
+
+``signoff run signoff/hsr_rev3.toml -j 12 --release --out
+build/signoff/hsr_rev3_release`` on the same build, with the 18 rows of
+``hsr_rev3`` that the run above recorded, gave **SIGNOFF PASS, 31 checks**
+(nothing open; N/A: antenna, rebuilt, faults), exit 0:
+
+::
+
+    PASS  frozen       21 of 21 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS hsr_rev3: 31 passed; not applicable: antenna, rebuilt, faults
+
 What failed on the way
 ----------------------
 

@@ -79,7 +79,7 @@ setup of the revision 2 top is 0.4 ps lower than release 1.0's, on the
 `SPANS` counter's carry from bit 0, whose net now also feeds the new read
 logic (run r17).
 
-### Release 1.3 (`hsr_rev3`): sign-off run passed, release not yet signed off
+### Release 1.3 (`hsr_rev3`): sign-off and release runs passed; the clean `make signoff` of all levels is still to run
 
 Release 1.3 is revision 3 of the top: `STATUS[26:24]` `first_overflow_lane`
 and `ID` 0x48535203 (doc/interface.rst), made as a metal-only change on
@@ -98,7 +98,7 @@ come from it):
 
 | target | specification or goal | release 1.2 (`hsr_respin`, run r23) | release 1.3 (`hsr_rev3`, run r25) |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (31 checks); `--release` PASS | PASS (30 checks); `--release` not yet ended |
+| sign-off verdict | SIGNOFF PASS | PASS (31 checks); `--release` PASS | PASS (30 checks); `--release` PASS (31 checks, `record` compared) |
 | frozen against release 1.2's DEF, no `except` | base_layers, clock_tree and untouched layers kept | | 21 of 21 items, 0 changes (V0, V3, M4 to V9, Pad) |
 | size of the change (own goals) | 0 cells added, removed, moved, resized; nets rerouted at most 85 | | 0, 0, 0, 0; 77 nets |
 | setup at SS / hold at FF | slack >= 0 | +20.7 / +1.1 ps | +20.7 / +1.1 ps (+1.087) |
@@ -125,7 +125,7 @@ Open for release 1.3: the clean-checkout `make signoff` of run r25 was
 stopped after the lane and release 1.0 had passed (the same figures as run
 r23), so no single clean `make signoff` has yet judged all five levels with
 revision 3, and the own checks of releases 1.0 to 1.2 were not run on that
-build. `signoff run signoff/hsr_rev3.toml --release` on that build had not ended when this was written. The spare groups lie 40 um or more from the register
+build; `signoff run signoff/hsr_rev3.toml --release` on that build passed (31 checks), but a release is signed off here only by one clean `make signoff` of all levels. The spare groups lie 40 um or more from the register
 block except two, a finding against the spare mix (doc/specification.rst);
 the read path of `STATUS[26:24]` therefore runs to distant groups. The
 views of releases 1.0 to 1.2 were written from the router's extraction,
