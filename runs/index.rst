@@ -407,11 +407,24 @@ estimated from placement and ideal clocks.
      - 0
      - 5,597 (own cells)
      - 35,690
+   * - r26_signoff
+     - all five levels
+     - clean-checkout ``make signoff`` of ``b141298``: SIGNOFF PASS for the
+       lane and releases 1.0 to 1.3, own checks of the four tops and
+       ``--release`` on revision 3 passing on the same build; figures of
+       revision 3
+     - +20.7
+     - 0
+     - +1.1
+     - n/a (no new global route)
+     - 0
+     - 5,597 (own cells)
+     - 35,690
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r03_input_ring.rst, r04_first_routing.rst, r05_top_spine.rst,
 r06_top_timing.rst, r08_top_signoff.rst, r11_mutants.rst (bench and
 mutants checks only, so it has no row above), r12_top_cells_and_clocks.rst,
 r13_spine_mesh.rst, r14_leakage_recovery.rst, r15_signoff.rst, r16_rev2_eco.rst, r17_signoff.rst, r18_respin.rst, r19_signoff.rst,
-r20_respin_scenes.rst, r21_respin_signoff.rst, r22_respin_hold.rst, r23_signoff.rst, r24_rev3_eco.rst and r25_signoff.rst. The figures that the sign-off
+r20_respin_scenes.rst, r21_respin_signoff.rst, r22_respin_hold.rst, r23_signoff.rst, r24_rev3_eco.rst, r25_signoff.rst and r26_signoff.rst. The figures that the sign-off
 command records are in signoff.csv.

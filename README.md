@@ -9,9 +9,8 @@ hardened in ASAP7 at 943 ps as two levels: the lane `hsr_lane`, placed eight
 times, and the top `hsr` with ten SRAMs. Three releases of the top share the
 lane: release 1.0 (`hsr`), release 1.1 (`hsr_rev2`, revision 2 of the top as
 an ECO on 1.0) and release 1.2 (`hsr_respin`, revision 2 in a fresh layout
-with less hold padding and spare cells). Release 1.3 (`hsr_rev3`, revision 3
-as a metal-only change on 1.2) has passed its sign-off run but is not yet
-signed off as a release (below).
+with less hold padding and spare cells) and release 1.3 (`hsr_rev3`,
+revision 3 as a metal-only change on 1.2).
 
 ![The routed top of release 1.0 (runs r15, r17, r19 and r23, the same layout), without its supply straps](doc/images/hsr.png)
 
@@ -22,7 +21,7 @@ Release 1.2's 26 spare cell groups are ringed in
 
 ## Targets and results
 
-**Releases 1.0, 1.1 and 1.2 are signed off.** Release 1.0 is the lane and
+**Releases 1.0, 1.1, 1.2 and 1.3 are signed off.** Release 1.0 is the lane and
 the top as first signed off (run r15). Release 1.1 is revision 2 of the top,
 which adds per-lane overflow bits to `STATUS` and reads `ID` as 0x48535202
 (doc/interface.rst), made as an ECO on release 1.0's routed top with the same
@@ -32,12 +31,15 @@ a fresh layout of the top, with hold repaired as sign-off reads it and 26
 groups of spare cells (doc/specification.rst, Respin of the top; runs r18 to
 r23).
 
-On a fresh clone of commit `a125a0d` with an empty build folder, `make
-signoff` rebuilt everything and gave SIGNOFF PASS for the lane, release 1.0,
-release 1.1 and release 1.2, and every own check of the three tops passed
-(run r23, [runs/r23_signoff.rst](runs/r23_signoff.rst); excerpt in
-`runs/excerpts/signoff_r23.txt`). `signoff run signoff/hsr_respin.toml
---release` then passed on that build. The databases of releases 1.0 and 1.1
+On a fresh clone of commit `b141298` with an empty build folder, `make
+signoff` rebuilt everything and gave SIGNOFF PASS for the lane and releases
+1.0, 1.1, 1.2 and 1.3, every own check of the four tops passed on that
+build, and `signoff run signoff/hsr_rev3.toml --release` passed on it (run
+r26, [runs/r26_signoff.rst](runs/r26_signoff.rst); excerpt in
+`runs/excerpts/signoff_r26.txt`). The databases of all five levels are byte
+for byte those of runs r23 and r25. Release 1.2's `--release` run passed on
+run r23's build of commit `a125a0d`
+([runs/r23_signoff.rst](runs/r23_signoff.rst)). The databases of releases 1.0 and 1.1
 are byte for byte those of runs r17 and r19, and their figures are run
 r17's. The table's figures for the lane and releases 1.0 and 1.1 come from
 run r19 (equal to r17 and r23) unless the row names
@@ -79,7 +81,7 @@ setup of the revision 2 top is 0.4 ps lower than release 1.0's, on the
 `SPANS` counter's carry from bit 0, whose net now also feeds the new read
 logic (run r17).
 
-### Release 1.3 (`hsr_rev3`): sign-off and release runs passed; the clean `make signoff` of all levels is still to run
+### Release 1.3 (`hsr_rev3`)
 
 Release 1.3 is revision 3 of the top: `STATUS[26:24]` `first_overflow_lane`
 and `ID` 0x48535203 (doc/interface.rst), made as a metal-only change on
@@ -89,14 +91,13 @@ added, removed, moved or resized (`make views-hsr_rev3`,
 gates and 3 spare flip-flops in 9 groups and changes the masks of M1, V1,
 M2, V2 and M3 only.
 
-On a fresh clone of commit `3dd47c9`, whose build is byte for byte the
-session build of all five levels, `signoff run signoff/hsr_rev3.toml
---record` gave **SIGNOFF PASS, 30 checks** (run r25,
-[runs/r25_signoff.rst](runs/r25_signoff.rst); excerpt in
-`runs/excerpts/signoff_r25.txt`; the hsr_rev3 rows of `runs/signoff.csv`
-come from it):
+Revision 3's sign-off run gave **SIGNOFF PASS, 30 checks** first in run
+r25 (clean clone of `3dd47c9`, [runs/r25_signoff.rst](runs/r25_signoff.rst),
+which recorded the hsr_rev3 rows of `runs/signoff.csv`) and again in the
+clean `make signoff` of run r26 (commit `b141298`, the same database and
+the same figures), where `--release` passed with 31 checks:
 
-| target | specification or goal | release 1.2 (`hsr_respin`, run r23) | release 1.3 (`hsr_rev3`, run r25) |
+| target | specification or goal | release 1.2 (`hsr_respin`, runs r23 and r26) | release 1.3 (`hsr_rev3`, runs r25 and r26) |
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS (31 checks); `--release` PASS | PASS (30 checks); `--release` PASS (31 checks, `record` compared) |
 | frozen against release 1.2's DEF, no `except` | base_layers, clock_tree and untouched layers kept | | 21 of 21 items, 0 changes (V0, V3, M4 to V9, Pad) |
@@ -121,16 +122,16 @@ slack at SS), while revision 3's views, written from OpenROAD's extractor,
 differ from release 1.2's by up to 25 ps on most arcs from the extraction
 alone (`make arcs-hsr_rev3`).
 
-Open for release 1.3: the clean-checkout `make signoff` of run r25 was
-stopped after the lane and release 1.0 had passed (the same figures as run
-r23), so no single clean `make signoff` has yet judged all five levels with
-revision 3, and the own checks of releases 1.0 to 1.2 were not run on that
-build; `signoff run signoff/hsr_rev3.toml --release` on that build passed (31 checks), but a release is signed off here only by one clean `make signoff` of all levels. The spare groups lie 40 um or more from the register
-block except two, a finding against the spare mix (doc/specification.rst);
-the read path of `STATUS[26:24]` therefore runs to distant groups. The
-views of releases 1.0 to 1.2 were written from the router's extraction,
-which reads boundary arcs up to 25 ps apart from the extraction that
-sign-off uses.
+Left open in release 1.3: in run r26 the release run and the own checks
+ran beside the make on the same build, each own check once its top's
+sign-off run had ended, and the make's own step, which repeats them one top
+after another, passed those of releases 1.0 and 1.1 a second time and was
+stopped during release 1.2's, so the make itself has no exit status The spare groups lie 40 um or more from the
+register block except two, a finding against the spare mix
+(doc/specification.rst); the read path of `STATUS[26:24]` therefore runs to
+distant groups. The views of releases 1.0 to 1.2 were written from the
+router's extraction, which reads boundary arcs up to 25 ps apart from the
+extraction that sign-off uses. Hold at FF keeps +1.1 ps, as in release 1.2.
 
 ### Release 1.2 (`hsr_respin`)
 
