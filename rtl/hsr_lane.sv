@@ -34,6 +34,9 @@ module hsr_lane #(
     output logic         idle
 );
 
+    // Cycles before the sweep's take in which the reader may start the next job
+    localparam int TAKE_AHEAD = 4;
+
     assign scan_out = 4'd0;
 
     // reset register
@@ -49,6 +52,7 @@ module hsr_lane #(
     // reader
     logic        read_end;
     logic        list_take;
+    logic        take_ahead;
     logic        job_start;
     logic        job_half;
     logic [1:0]  job_row;
@@ -59,7 +63,8 @@ module hsr_lane #(
     logic        reader_busy;
 
     hsr_lane_reader #(
-        .LIST_DEPTH (LIST_DEPTH)
+        .LIST_DEPTH (LIST_DEPTH),
+        .TAKE_AHEAD (TAKE_AHEAD)
     ) u_reader (
         .clk               (clk),
         .reset             (reset),
@@ -76,6 +81,7 @@ module hsr_lane #(
         .half_read_done    (half_read_done),
         .half_read_half    (half_read_half),
         .list_take         (list_take),
+        .take_ahead        (take_ahead),
         .job_start         (job_start),
         .job_half          (job_half),
         .job_row           (job_row),
@@ -107,6 +113,7 @@ module hsr_lane #(
 
     // sorter
     logic                        load;
+    logic                        take_soon;
     logic                        list_ready;
     logic [LIST_DEPTH-1:0][89:0] list_entry;
     logic [LIST_DEPTH-1:0]       list_valid;
@@ -131,10 +138,12 @@ module hsr_lane #(
         .job_last         (job_last),
         .job_empty        (job_empty),
         .list_take        (list_take),
+        .take_ahead       (take_ahead),
         .insert           (insert),
         .insert_end       (insert_end),
         .insert_entry     (insert_entry),
         .load             (load),
+        .take_soon        (take_soon),
         .list_ready       (list_ready),
         .list_entry       (list_entry),
         .list_valid       (list_valid),
@@ -164,7 +173,8 @@ module hsr_lane #(
     logic        sweep_busy;
 
     hsr_lane_sweep #(
-        .LIST_DEPTH (LIST_DEPTH)
+        .LIST_DEPTH (LIST_DEPTH),
+        .TAKE_AHEAD (TAKE_AHEAD)
     ) u_sweep (
         .clk               (clk),
         .reset             (reset),
@@ -178,6 +188,7 @@ module hsr_lane #(
         .list_first        (list_first),
         .list_last         (list_last),
         .load              (load),
+        .take_soon         (take_soon),
         .emit              (emit),
         .emit_span         (emit_span),
         .emit_force        (emit_force),

@@ -4,7 +4,8 @@
 // cycle. The tile is released (half_read_done, and tile_ready for the next one)
 // as soon as no read of it is left.
 module hsr_lane_reader #(
-    parameter int LIST_DEPTH = 16
+    parameter int LIST_DEPTH = 16,
+    parameter int TAKE_AHEAD = 4
 ) (
     input  logic        clk,
     input  logic        reset,
@@ -27,6 +28,7 @@ module hsr_lane_reader #(
 
     // jobs to the sorter
     input  logic        list_take,
+    input  logic        take_ahead,
     output logic        job_start,
     output logic        job_half,
     output logic [1:0]  job_row,
@@ -90,6 +92,7 @@ module hsr_lane_reader #(
     logic [1:0]    slot;
     logic [15:0]   blocks_left;
     logic [4:0]    job_count;
+    logic          job_pending;
 
     // row figures from the tile registers
     logic [6:0]  row_count;
@@ -138,7 +141,17 @@ module hsr_lane_reader #(
         end
     end
 
-    assign job_start = (state == READER_WAIT) & list_take;
+    // Reading ahead
+    // While the sorter holds a finished list that the sweep takes within
+    // TAKE_AHEAD cycles, a job of more than TAKE_AHEAD spans starts reading at
+    // once and starts in the sorter at that take. Its first span reaches the
+    // list after the take, and its reads outlast the take, so the job's row
+    // and pass are still on the job outputs then. Without it, a long pass
+    // behind a short one would start reading only when the short one is taken.
+    logic start_ahead;
+
+    assign start_ahead = (state == READER_WAIT) & ~list_take & take_ahead & (job_count > 5'(TAKE_AHEAD));
+    assign job_start = ((state == READER_WAIT) | job_pending) & list_take;
     assign job_half = current_half;
     assign job_row = row;
     assign job_clear_depth = current_clear_depth;
@@ -147,6 +160,7 @@ module hsr_lane_reader #(
     always_ff @(posedge clk) begin
         if (reset) begin
             state <= READER_IDLE;
+            job_pending <= 1'b0;
             tile_valid_seen <= 1'b0;
             tile_ready_seen <= 1'b0;
             tile_ready <= 1'b0;
@@ -172,6 +186,12 @@ module hsr_lane_reader #(
             bank_read_address <= {current_half, block, slot};
             read_end <= pass_left == 5'd1;
 
+            if (start_ahead) begin
+                job_pending <= 1'b1;
+            end else if (list_take) begin
+                job_pending <= 1'b0;
+            end
+
             case (state)
                 READER_IDLE: begin
                     if (tile_held) begin
@@ -190,6 +210,8 @@ module hsr_lane_reader #(
                         end else begin
                             state <= READER_PREPARE;
                         end
+                    end else if (start_ahead) begin
+                        state <= READER_READ;
                     end
                 end
                 READER_READ: begin
@@ -233,8 +255,10 @@ module hsr_lane_reader #(
                 job_last <= job_size <= LIST_SIZE;
             end
             READER_WAIT: begin
-                if (list_take) begin
+                if (list_take | start_ahead) begin
                     pass_left <= job_count;
+                end
+                if (list_take) begin
                     if (job_count == 5'd0) begin
                         row <= row + 2'd1;
                         continuing <= 1'b0;

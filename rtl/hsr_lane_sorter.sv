@@ -18,6 +18,7 @@ module hsr_lane_sorter #(
     input  logic                        job_last,
     input  logic                        job_empty,
     output logic                        list_take,
+    output logic                        take_ahead,
 
     // span from the key stage
     input  logic                        insert,
@@ -26,6 +27,7 @@ module hsr_lane_sorter #(
 
     // list to the sweep
     input  logic                        load,
+    input  logic                        take_soon,
     output logic                        list_ready,
     output logic [LIST_DEPTH-1:0][89:0] list_entry,
     output logic [LIST_DEPTH-1:0]       list_valid,
@@ -99,6 +101,7 @@ module hsr_lane_sorter #(
     // job state
     assign list_ready = complete | (insert & insert_end);
     assign list_take = free | load;
+    assign take_ahead = complete & take_soon;
 
     always_ff @(posedge clk) begin
         if (reset) begin

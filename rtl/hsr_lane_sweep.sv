@@ -4,7 +4,8 @@
 // the slice pipeline like spans. An early-end test comes back three cycles
 // after its span and ends the pass only if it carries the current pass number.
 module hsr_lane_sweep #(
-    parameter int LIST_DEPTH = 16
+    parameter int LIST_DEPTH = 16,
+    parameter int TAKE_AHEAD = 4
 ) (
     input  logic                                  clk,
     input  logic                                  reset,
@@ -20,6 +21,7 @@ module hsr_lane_sweep #(
     input  logic                                  list_first,
     input  logic                                  list_last,
     output logic                                  load,
+    output logic                                  take_soon,
 
     // token to the slice groups
     output logic                                  emit,
@@ -97,6 +99,11 @@ module hsr_lane_sweep #(
     assign emit = emit_span | emit_clear | emit_end;
     assign emit_force = emit_clear;
     assign load = list_ready & (~active | pass_stop);
+
+    // Once the clear token has left, the sweep emits a span in every cycle
+    // until the pass stops, so a pass with TAKE_AHEAD spans or fewer left
+    // takes a ready list within TAKE_AHEAD cycles.
+    assign take_soon = active & ~clear_pending & ~valid[TAKE_AHEAD];
 
     // token fields
     assign emit_base = emit_clear ? {2'b00, meta_clear_depth} : entry[0][53:28];
