@@ -102,6 +102,45 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/synth.v
 # Testbench runs, all of them in the simulator
 # tests/tests.mk lists its run targets in TESTS.
 -include tests/tests.mk
+
+# Tile rate of the lane alone, one run a row shape, each at 128 cycles a tile
+# or less: four rows of 13 to 16 spans, and the slowest shape of 56 to 64
+# spans found in run r27
+LANE_RATE_SHAPES := 16:16:16:16 15:15:15:15 14:14:14:14 13:13:13:13 4:28:16:16
+LANE_RATE_FILES := $(filter rtl/hsr_lane%,$(RTL)) rtl/hsr_clock_gate.sv $(KIT_SEQUENTIAL_MODEL) tb/hsr_lane_rate_tb.sv
+.PHONY: test-lane-rate
+$(BUILD)/tests/lane_rate_files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(LANE_RATE_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+test-lane-rate: $(BUILD)/tests/lane_rate_files.f
+	@failed=0; \
+	for shape in $(LANE_RATE_SHAPES); do \
+		set -- $$(echo $$shape | tr : ' '); \
+		log=$(BUILD)/tests/lane_rate_$$1_$$2_$$3_$$4.log; \
+		$(call SIM_RUN,$<,hsr_lane_rate_tb) +row0=$$1 +row1=$$2 +row2=$$3 +row3=$$4 > $$log 2>&1; \
+		status=$$?; \
+		grep -h '^FIGURE' $$log; \
+		if [ $$status -ne 0 ] || [ "$$(tail -1 $$log)" != "BENCH PASS" ]; then echo "FAIL lane rate $$shape"; failed=1; fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "PASS lane rate"; else exit 1; fi
+TESTS += test-lane-rate
+
+# The lane rate bench on every shape of 56 to 64 spans in four rows whose row
+# lengths come from LANE_RATE_LENGTHS and fit a half's 16 blocks, slowest
+# last (outside CI; about 5,500 runs)
+LANE_RATE_LENGTHS := 0 1 3 4 8 13 14 16 17 20 26 27 28 32 40 52 53 64
+.PHONY: lane-rate-sweep
+lane-rate-sweep: $(BUILD)/tests/lane_rate_files.f
+	@python3 -c 'import itertools, sys; lengths = [int(v) for v in sys.argv[1:]]; \
+		[print(*rows) for rows in itertools.product(lengths, repeat=4) \
+		if sum(rows) >= 56 and sum((r + 3) // 4 for r in rows) <= 16]' $(LANE_RATE_LENGTHS) \
+		| xargs -P $(THREADS) -L 1 sh -c '$(call SIM_RUN,$<,hsr_lane_rate_tb) +row0=$$0 +row1=$$1 +row2=$$2 +row3=$$3 \
+		| grep "^FIGURE"' | sort -k7 -n > $(BUILD)/tests/lane_rate_sweep.txt
+	@wc -l < $(BUILD)/tests/lane_rate_sweep.txt
+	@tail -3 $(BUILD)/tests/lane_rate_sweep.txt
+
 ifeq ($(strip $(TESTS)),)
 test:
 	@echo "no bench runs: tests/tests.mk is missing or lists none in TESTS" >&2; exit 1
@@ -116,15 +155,13 @@ endif
 # leakage and physical targets
 include scripts/checks.mk
 
-# Revision 2 of the top: its sources, bench runs, ECO, views and checks
+# Revisions 2 and 3 of the top: their sources and bench runs, and revision
+# 3's synthesis
 include eco/eco.mk
-
-# Respin of the top on revision 2's RTL: layout, views and checks
-include flow/respin.mk
-
-# Revision 3 of the top, a metal-only ECO on the respin: its sources, bench
-# runs, ECO, views and checks
 include eco/rev3.mk
+
+# Layout of revision 3, its views and checks
+include flow/respin.mk
 
 # Continuous integration
 # The lock, design, bench, mutants and coverage checks of both levels
@@ -137,43 +174,31 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 ci-bench: eco-source rev3-source
 	signoff run signoff/hsr_lane.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/ci/bench_hsr_lane
 	signoff run signoff/hsr.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/ci/bench_hsr
-	signoff run signoff/$(ECO).toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/ci/bench_$(ECO)
 	signoff run signoff/$(REV3).toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/ci/bench_$(REV3)
 
 ci-flow: place-hsr_lane floorplan-check-hsr_lane
 
 ci-equivalence: equivalence equivalence-placed
 
-ci-early: $(BUILD)/hsr_lane/5_scan_stitch.def $(BUILD)/hsr/synth.v $(BUILD)/hsr_rev2/synth.v $(BUILD)/hsr_respin/synth.v \
-		$(BUILD)/hsr_rev3/synth.v
+ci-early: $(BUILD)/hsr_lane/5_scan_stitch.def $(BUILD)/hsr/synth.v $(BUILD)/hsr_rev3/synth.v
 	signoff run signoff/hsr_lane.toml -j $(THREADS) --early $(BUILD)/hsr_lane/5_scan_stitch.def --out $(BUILD)/ci/early_hsr_lane
 	signoff run signoff/hsr.toml -j $(THREADS) --early $(BUILD)/hsr/synth.v --out $(BUILD)/ci/early_hsr
-	signoff run signoff/$(ECO).toml -j $(THREADS) --early $(BUILD)/$(ECO)/synth.v --out $(BUILD)/ci/early_$(ECO)
-	signoff run signoff/$(RESPIN).toml -j $(THREADS) --early $(BUILD)/$(RESPIN)/synth.v --out $(BUILD)/ci/early_$(RESPIN)
 	signoff run signoff/$(REV3).toml -j $(THREADS) --early $(BUILD)/$(REV3)/synth.v --out $(BUILD)/ci/early_$(REV3)
 
 ci: ci-bench ci-flow ci-equivalence ci-early
 
 # Full sign-off
-# Both levels are built through leakage recovery to their hand-off views,
-# the lane first, since its recovered views feed the top's layout, and
-# revision 2 of the top is built from the released top by its ECO, the
-# respin from revision 2's RTL in a layout of its own, and revision 3 from the
-# respin by its metal-only ECO. Each level
-# is then judged, the lane before the top, whose check of levels reads the
-# lane's run. Each run records its figures in runs/signoff.csv. The project's
-# own checks run after them, whatever their verdicts, and any failure fails
-# the target.
-signoff: views views-hsr_rev2 views-hsr_respin views-hsr_rev3
+# The lane is built through leakage recovery to its hand-off views, since its
+# recovered views feed the top's layout, and then revision 3 of the top, whose
+# floorplan takes its pins from revision 1's placed top. The lane is judged
+# before the top, whose check of levels reads the lane's run. Each run records
+# its figures in runs/signoff.csv. The project's own checks run after them,
+# whatever their verdicts, and any failure fails the target.
+signoff: views-hsr_lane views-$(REV3)
 	@status=0; \
 	signoff run signoff/hsr_lane.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/hsr_lane || status=1; \
-	signoff run signoff/hsr.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/hsr || status=1; \
-	signoff run signoff/$(ECO).toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$(ECO) || status=1; \
-	signoff run signoff/$(RESPIN).toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$(RESPIN) || status=1; \
 	signoff run signoff/$(REV3).toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$(REV3) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-$(ECO) || status=1; \
-	$(MAKE) --no-print-directory own-checks-$(RESPIN) || status=1; \
+	$(MAKE) --no-print-directory own-checks-hsr_lane || status=1; \
 	$(MAKE) --no-print-directory own-checks-$(REV3) || status=1; \
 	exit $$status
 
@@ -190,7 +215,10 @@ PICTURE_LEFS_hsr := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
 PICTURE_WIDTH_hsr_lane := 300
 PICTURE_WIDTH_hsr := 600
 
-pictures: doc/images/hsr.png doc/images/hsr_lane.png
+# The top's picture is revision 3's layout.
+PICTURE_LEFS_$(REV3) = $(PICTURE_LEFS_hsr)
+PICTURE_WIDTH_$(REV3) := $(PICTURE_WIDTH_hsr)
+pictures: doc/images/hsr_rev3.png doc/images/hsr_lane.png
 doc/images/%.png: $(BUILD)/%/final.def scripts/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH_$*) \

@@ -20,16 +20,19 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# A lane's core follows from its synthesized area and utilization. The top's
-# height holds two lane rows and the channel between them, and its width
-# follows from the aspect ratio.
+# A lane's outline is the one fixed at RTL freeze, or else its core follows
+# from its synthesized area and utilization. The top's height holds two lane
+# rows and the channel between them, and its width follows from the aspect
+# ratio.
 proc snap {value grid} {
     expr {round($value / $grid) * $grid}
 }
 
 lassign $core_margin margin_x margin_y
 lassign $outline_grid grid_x grid_y
-if {[info exists utilization]} {
+if {[info exists frozen_outline]} {
+    lassign $frozen_outline die_width die_height
+} elseif {[info exists utilization]} {
     set core_area [expr {$cell_area / $utilization}]
     set core_width [expr {sqrt($core_area * $aspect_ratio)}]
     set die_width [snap [expr {$core_width + 2 * $margin_x}] $grid_x]

@@ -223,16 +223,9 @@ set recover_hold_margin 7
 set recover_slew_limit $eco_slew_limit
 set recover_batches {2000 200 20 1}
 
-# Release 1.2
-# The respin of the top is laid out in a folder of its own, and the settings
-# in which it differs from this file are in hsr_respin.tcl.
-if {[file tail $build_dir] eq "hsr_respin"} {
-    source [file join [file dirname [info script]] hsr_respin.tcl]
-}
-
-# Revision 3 is a metal-only change on the respin's database, with the
-# respin's settings and those of hsr_rev3.tcl.
+# Revision 3
+# Revision 3 is laid out in a folder of its own with the respin's stages, and
+# the settings in which it differs from this file are in hsr_respin.tcl.
 if {[file tail $build_dir] eq "hsr_rev3"} {
     source [file join [file dirname [info script]] hsr_respin.tcl]
-    source [file join [file dirname [info script]] hsr_rev3.tcl]
 }

@@ -10,6 +10,11 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_SL DFFHQx4* DFFASRHQN*}
 # two lane rows and the central channel fill the die's height.
 set utilization 0.54
 set aspect_ratio [expr {58.0 / 118.0}]
+
+# The outline that these gave at RTL freeze (3,887 um2 synthesized). A later
+# change of the RTL keeps it, since the top's floorplan and the lane's pins
+# follow from it.
+set frozen_outline {60.48 125.28}
 set core_margin {0.864 1.08}
 set outline_grid {1.728 2.16}
 

@@ -1,4 +1,5 @@
-# Respin of the top (release 1.2): settings that differ from hsr.tcl
+# Respin stages of the top, on which revision 3 is laid out: settings that
+# differ from hsr.tcl
 
 # Libraries
 # The kit's hold buffers (HB1xp67 to HB4xp67) are freed from the ban on
@@ -29,9 +30,10 @@ set spare_group_cells {
 set spare_default_clock clk
 
 # Floorplan
-# Pins stand where release 1.1 has them. The pin placer follows the netlist,
-# which revision 2 changed, and moved 562 pins (run r18).
-set reference_pins [file dirname $build_dir]/hsr_rev2/final.def
+# Pins stand where revision 1's floorplan places them, as in every release.
+# The pin placer follows the netlist, which revision 2 changed, and moved 562
+# pins (run r18).
+set reference_pins [file dirname $build_dir]/hsr/5_scan_stitch.def
 
 # Repair
 # Hold repair pads each end to the margin and no further (global route and

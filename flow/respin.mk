@@ -1,25 +1,15 @@
-# Respin of the top (release 1.2)
-# Revision 2's patched RTL (eco/eco.mk) in a fresh layout of the top, with
-# the lane of release 1.0. The stages are those of the top, run on the
-# module hsr with the settings of flow/hsr.tcl, which takes those of
-# flow/hsr_respin.tcl in this level's folder. Spare cells follow placement,
-# and the global and detailed route stages time setup and hold as sign-off
-# reads them (flow/scenes.tcl).
+# Layout of revision 3 (the respin's stages)
+# Revision 3's patched RTL (eco/rev3.mk) in a fresh layout of the top. The
+# stages are those of the top, run on the module hsr with the settings of
+# flow/hsr.tcl, which takes those of flow/hsr_respin.tcl in this level's
+# folder. Spare cells follow placement, and the global and detailed route
+# stages time setup and hold as sign-off reads them (flow/scenes.tcl).
 
-RESPIN := hsr_respin
+RESPIN := $(REV3)
 RB := $(BUILD)/$(RESPIN)
 
-# Synthesis: the released top's script and settings on revision 2's RTL
-TOP_$(RESPIN) := hsr
-RTL_$(RESPIN) := $(ECO_RTL)
-SDC_$(RESPIN) := $(SDC_hsr)
-BLACKBOXES_$(RESPIN) := $(BLACKBOXES_hsr)
-RESETS_$(RESPIN) := $(RESETS_hsr)
-$(RB)/synth.stamp: $(ECO_SOURCE)/applied
-
-.PHONY: synth-$(RESPIN) place-$(RESPIN) cts-$(RESPIN) grt-$(RESPIN) route-$(RESPIN) final-$(RESPIN) \
+.PHONY: place-$(RESPIN) cts-$(RESPIN) grt-$(RESPIN) route-$(RESPIN) final-$(RESPIN) \
 	gds-$(RESPIN) views-$(RESPIN) layout-$(RESPIN)
-synth-$(RESPIN): $(RB)/synth.v ;
 
 # Layout stages
 # $(call respin_stage,STAGE,SCRIPT,INPUTS[,SECOND SCRIPT])
@@ -33,8 +23,9 @@ $(RB)/$(1).odb: $(RB)/$(1).stamp
 endef
 
 # The floorplan stage reads the top's own floorplan script too, and takes
-# its pins from release 1.1's final DEF.
-$(eval $(call respin_stage,1_floorplan,floorplan,$(RB)/synth.v flow/floorplan_top.tcl $(BUILD)/$(ECO)/final.def,pins_from))
+# its pins from the placed DEF of revision 1's top, whose floorplan placed
+# them for every release.
+$(eval $(call respin_stage,1_floorplan,floorplan,$(RB)/synth.v flow/floorplan_top.tcl $(BUILD)/hsr/5_scan_stitch.def,pins_from))
 $(eval $(call respin_stage,2_pdn,pdn,$(RB)/1_floorplan.odb))
 $(eval $(call respin_stage,3_scan_swap,scan_swap,$(RB)/2_pdn.odb))
 $(eval $(call respin_stage,4_place,place,$(RB)/3_scan_swap.odb,spares))
@@ -91,12 +82,12 @@ views-$(RESPIN): $(addprefix $(RB)/views/hsr,.gds .lef .v $(foreach corner,$(VIE
 	$(foreach mode,$(VIEW_MODES),.$(mode).sdc)) ;
 layout-$(RESPIN): views-$(RESPIN)
 
-# Equivalence of the routed netlist with revision 2's RTL, the lane and the
+# Equivalence of the routed netlist with revision 3's RTL, the lane and the
 # memories compared at their pins
 .PHONY: equivalence-$(RESPIN)
 .PRECIOUS: $(RB)/equivalence.stamp
 $(RB)/equivalence.stamp: $(RB)/final.v FORCE
-	$(call stamp,$(ECO_RTL) $< $(EQUIV_INPUTS),"$(EQUIV_VERSION)")
+	$(call stamp,$(REV3_RTL) $< $(EQUIV_INPUTS),"$(EQUIV_VERSION)")
 $(RB)/equivalence.pass: $(RB)/equivalence.stamp
 	@rm -f $@
 	@$(call synth_environment,$(RESPIN)) CLOCKS="clk aclk" $(EQUIV) $(RB)/final.v \
@@ -105,9 +96,9 @@ $(RB)/equivalence.pass: $(RB)/equivalence.stamp
 	@touch $@
 equivalence-$(RESPIN): $(RB)/equivalence.pass
 
-# The project's own checks on the respin
-# As for the released top, on the respin's database and netlist, with the
-# lanes of release 1.0.
+# The project's own checks on revision 3
+# As for revision 1's top, on revision 3's database and netlist, with the
+# lane's views.
 .PHONY: own-checks-$(RESPIN) scan-flush-$(RESPIN) reset-x-check-$(RESPIN) flat-timing-$(RESPIN) vt-mix-$(RESPIN) \
 	leakage-$(RESPIN) physical-targets-$(RESPIN) cell-kinds-$(RESPIN) recovery-figures-$(RESPIN)
 DB_$(RESPIN) ?= $(RB)/final.odb
@@ -122,9 +113,9 @@ scan-flush-$(RESPIN):
 		$(RESPIN_NETLIST) $(RB)/reports/scan_chains.rpt \
 		$(SCAN_NETLIST_hsr_lane) $(BUILD)/hsr_lane/reports/scan_chains.rpt
 
-# The routed netlist with the lane as RTL; the patched RTL is checked under
-# revision 2
+# The patched RTL, then the routed netlist with the lane as RTL
 reset-x-check-$(RESPIN):
+	@SIM="$(SIM)" scripts/reset_x.sh $(CHECKS_DIR)/reset_x_$(RESPIN)_rtl $(REV3_RTL)
 	@SIM="$(SIM)" scripts/reset_x.sh $(CHECKS_DIR)/reset_x_$(RESPIN)_netlist $(RB)/final.v $(LANE_RTL)
 
 flat-timing-$(RESPIN):
@@ -157,7 +148,7 @@ physical-targets-$(RESPIN):
 			CHECK_WORK=$(CHECKS_DIR)/clocks_$(RESPIN) \
 			$(router_check) $(CHECKS_DIR)/clocks_$(RESPIN)_$$corner.log scripts/physical_targets.tcl || failed=1; \
 	done; \
-	if [ $$failed -eq 0 ]; then echo "physical targets of the respin PASS"; else echo "physical targets of the respin FAIL"; exit 1; fi
+	if [ $$failed -eq 0 ]; then echo "physical targets of revision 3 PASS"; else echo "physical targets of revision 3 FAIL"; exit 1; fi
 
 # Cells by kind, with the spare cells apart, and the bounds on the spare and
 # hold cells: the 26 groups of eleven, and run r22's 2,108 hold cells with a
@@ -171,20 +162,19 @@ cell-kinds-$(RESPIN):
 # Picture of the top with the spare groups marked, cells other than the
 # spares left out
 RESPIN_PICTURE_AREA = 0 0 421.632 280.8
-doc/images/hsr_respin_spares.png: $(RB)/final.def scripts/picture.tcl
+doc/images/hsr_rev3_spares.png: $(RB)/final.def scripts/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 PICTURE_LEFS="$(PICTURE_LEFS_hsr)" \
 		PICTURE_HIGHLIGHT="spare_*" PICTURE_AREA="$(RESPIN_PICTURE_AREA)" \
 		openroad -no_init -no_splash -exit scripts/picture.tcl > $(RB)/picture.log 2>&1
 	$(PYTHON_EXE) scripts/mark_groups.py $@ $(RB)/reports/spares.rpt "$(RESPIN_PICTURE_AREA)"
-pictures: doc/images/hsr_respin_spares.png
+pictures: doc/images/hsr_rev3_spares.png
 
-# Hold buffers by what they pad, in release 1.1 and in the respin, a report
-# for the run records
+# Hold buffers by what they pad, a report for the run records
 .PHONY: hold-groups
 hold-groups:
 	@failed=0; \
-	for level in $(ECO) $(RESPIN); do \
+	for level in $(RESPIN); do \
 		CHECK_LEVEL=$$level CHECK_DB=$(BUILD)/$$level/final.odb CHECK_LANE_VIEWS=$(BUILD)/hsr_lane \
 			CHECK_WORK=$(CHECKS_DIR)/hold_groups_$$level \
 			$(router_check) $(CHECKS_DIR)/hold_groups_$$level.log scripts/hold_groups.tcl || failed=1; \

@@ -103,6 +103,31 @@ physical-targets:
 	done; \
 	if [ $$failed -eq 0 ]; then echo "physical targets PASS"; else echo "physical targets FAIL"; exit 1; fi
 
+# The lane's own checks, as make signoff runs them beside revision 3's: scan
+# flush, Vt mix and leakage before and after recovery, utilization at
+# floorplan, the clock tree at SS and FF, and both proofs
+.PHONY: own-checks-hsr_lane recovery-figures-hsr_lane physical-targets-hsr_lane
+own-checks-hsr_lane: scan-flush-hsr_lane vt-mix-hsr_lane leakage-hsr_lane recovery-figures-hsr_lane \
+	physical-targets-hsr_lane equivalence equivalence-placed
+
+recovery-figures-hsr_lane:
+	@failed=0; \
+	for db in $(ROUTED_hsr_lane) $(BUILD)/hsr_lane/recover.odb; do \
+		$(MAKE) --no-print-directory vt-mix-hsr_lane leakage-hsr_lane DB_hsr_lane=$$db || failed=1; \
+	done; \
+	exit $$failed
+
+physical-targets-hsr_lane:
+	@failed=0; \
+	CHECK_LEVEL=hsr_lane CHECK_DB=$(BUILD)/hsr_lane/1_floorplan.odb CHECK_PART=utilization \
+		$(router_check) $(CHECKS_DIR)/utilization_hsr_lane.log scripts/physical_targets.tcl || failed=1; \
+	for corner in SS FF; do \
+		CHECK_LEVEL=hsr_lane CHECK_DB=$(ROUTED_DB_hsr_lane) CHECK_PART=clocks CHECK_CORNER=$$corner \
+			CHECK_WORK=$(CHECKS_DIR)/clocks CHECK_MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) CHECK_MAX_INSERTION_PS=$(CLOCK_MAX_INSERTION_PS) \
+			$(router_check) $(CHECKS_DIR)/clocks_hsr_lane_$$corner.log scripts/physical_targets.tcl || failed=1; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "physical targets of the lane PASS"; else echo "physical targets of the lane FAIL"; exit 1; fi
+
 # Cells by the step that added them, a report for the run records
 cell-kinds:
 	@$(foreach level,$(LEVELS),CHECK_LEVEL=$(level) CHECK_DB=$(DB_$(level)) \
