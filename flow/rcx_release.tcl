@@ -1,7 +1,7 @@
-# Parasitics of release 1.2's final layout by the extractor that revision 3's
-# final stage uses (flow/spare_eco_final.tcl), so that timing models written
-# from them differ from revision 3's only by the change. BUILD_DIR holds a
-# link to release 1.2's final database and DEF.
+# Parasitics of a final layout by OpenROAD's extractor, which reads long
+# wires and diagonal coupling as the sign-off command does, in place of the
+# router's final.spef, so that the timing views are written from them
+# (runs/r24_rev3_eco.rst). BUILD_DIR holds the final database and DEF.
 
 source [file dirname [info script]]/common.tcl
 

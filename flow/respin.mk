@@ -34,9 +34,13 @@ $(eval $(call respin_stage,5_scan_stitch,scan_stitch,$(RB)/4_place.odb))
 $(eval $(call respin_stage,6_cts,cts_scenes,$(RB)/5_scan_stitch.odb constraints/hsr.shift.sdc flow/scenes.tcl,reset_removal))
 $(eval $(call respin_stage,7_grt,global_route_scenes,$(RB)/6_cts.odb flow/scenes.tcl $(ROUTER_HOOKS)/respin/hold_repair.tcl))
 $(eval $(call respin_stage,8_route,route_scenes,$(RB)/7_grt.odb flow/scenes.tcl $(ROUTER_HOOKS)/respin/routed_repair.tcl))
-$(eval $(call respin_stage,9_eco,eco,$(RB)/8_route.odb))
+# The ECO stage also pads the reset pins for removal in shift mode again, on
+# the routed wires.
+$(eval $(call respin_stage,9_eco,eco,$(RB)/8_route.odb flow/scenes.tcl,removal_eco))
 $(eval $(call respin_stage,recover,recover,$(RB)/9_eco.odb,recover_hold))
-$(eval $(call respin_stage,final,finish,$(RB)/recover.odb))
+# The final stage's SPEF, from which the views are written, is OpenROAD's
+# extraction (flow/rcx_release.tcl).
+$(eval $(call respin_stage,final,finish,$(RB)/recover.odb flow/rcx_extract.tcl,rcx_release))
 
 .PRECIOUS: $(RB)/5_scan_stitch.def $(RB)/5_scan_stitch.v $(RB)/final.def $(RB)/final.v $(RB)/final.spef $(RB)/final.gds
 $(RB)/5_scan_stitch.def $(RB)/5_scan_stitch.v: $(RB)/5_scan_stitch.odb ;
