@@ -255,8 +255,11 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
+# The setup repair here may neither take buffers out nor swap pins. Run r27's
+# took out scan enable buffers, which left leaves of 45 loads, and moved scan
+# inputs onto nets of the same value behind functional inverters.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal -skip_pin_swap
 detailed_placement
 check_placement -verbose
 
