@@ -9,8 +9,9 @@ the first fixes had changed its architecture, and those cases follow in a
 second table.
 
 Tests are named by the testbench's runs (workload, random, resets, capacity,
-passes, corners, drift, backpressure, config, depths, latency) and flow checks
-by their reports.
+passes, corners, drift, backpressure, config, depths, latency), the lane rate
+run of the lane alone (``make test-lane-rate``), and flow checks by their
+reports.
 Their outcomes are recorded in runs/, not here.
 
 First review
@@ -172,13 +173,18 @@ Second review
    * - 2
      - With the hand-off held until a half's buffer had been read out, the
        lanes sat idle during a readout, and a tile whose heaviest lane needed
-       more than 128 cycles stalled the output.
+       more than 128 cycles stalled the output. Lanes 0 to 3 with four rows
+       of 16 spans each, the other lanes none, need all 128 cycles of output
+       per tile, so any loss in a lane is never recovered.
      - serious
      - A lane takes a closed half as soon as it is free, and only its words
        wait. The collector takes a lane's words for a half only while that
        half's buffer is collecting that tile, and at most eight per lane per
-       fill.
-     - drift
+       fill. The lane's reader starts a job of more than four spans up to four
+       cycles before the sweep takes the list ahead of it, so a lane with four
+       rows of 14 to 16 spans at ``LIST_DEPTH`` 13 needs 116 cycles a tile
+       (specification, Pass cost).
+     - drift, from an idle block, and the lane rate run
    * - 3
      - The asynchronously asserted synchronizer output reached every
        register's reset and every gate's enable at any point in the cycle, a

@@ -147,7 +147,8 @@ SDC of each mode in the hand-off views states them as numbers.
 for at least 16 cycles of ``aclk``.
 
 The 37 scan chains, as stitched at the top and flushed on the final netlist
-(run r15):
+of release 1.3.1 (run r27), with those of earlier releases (run r15 and the
+release records):
 
 .. list-table::
    :header-rows: 1
@@ -157,18 +158,49 @@ The 37 scan chains, as stitched at the top and flushed on the final netlist
      - stages
    * - ``scan_in[0]`` to ``scan_in[31]``, four through each lane
      - ``clk``
-     - 1,550 (24 chains) or 1,551 (8), each with the two plain registers at its
-       pins
+     - 1,550 (16 chains) or 1,551 (16), each with the two plain registers at
+       its pins; 1,550 (24) or 1,551 (8) in releases 1.0 to 1.3
    * - ``scan_in[32]`` to ``scan_in[35]``
      - ``clk``
-     - 1,630 (one) or 1,631 (three); in revision 2, ``scan_in[32]`` has 1,647;
-       in the respin, 1,641 (three) or 1,642 (one)
+     - 1,642; in release 1.0, 1,630 (one) or 1,631 (three); in revision 2,
+       ``scan_in[32]`` has 1,647; in the respin and release 1.3, 1,641
+       (three) or 1,642 (one)
    * - ``scan_in[36]``
      - ``aclk``
-     - 119; 127 in revision 2 and in the respin
+     - 127; 119 in release 1.0
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 is revision 3's RTL with the lane's reader reading ahead
+(specification, Pass cost), laid out afresh as the level ``hsr_rev3`` with
+the respin's stages. Function, registers and ``ID`` (0x48535203) are those
+of release 1.3. A lane with four rows of 14 to 16 spans now resolves a tile in
+116 cycles, so four such lanes keep the output at a tile per 128 cycles. For
+the chip it differs from release 1.3 only in these points:
+
+- Ports, pin shapes and order, outline, supply pins, port budgets and modes
+  are those of every release. The sign-off of revision 3 checks them against
+  revision 1's placed DEF, and the lane's abstract is the same as before.
+- Every layer of the top and of the lanes is new, the base layers included,
+  so a metal-only change made for release 1.3 does not apply. The top carries
+  spare groups of its own (specification, Spare cells).
+- The scan chains are stitched anew by location, so the tester's chain
+  lengths are those in the table above for release 1.3.1.
+- The views are new files of the same names, in ``build/hsr_rev3/views/``
+  (``make views-hsr_rev3``). Their timing models are written from
+  OpenROAD's extraction, as release 1.3's were, and every arc may differ
+  from release 1.3's with the new layout, so the chip times the block with
+  these files.
+
+Earlier releases
+----------------
+
+Releases 1.1 to 1.3 hold the lane before read-ahead. Commit ``91e9225``
+builds them, and the make targets named below are those of that commit.
 
 Revision 2 (release 1.1)
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Revision 2 of the top adds per-lane overflow bits to ``STATUS`` and reads
 ``ID`` as 0x48535202 (interface, Registers). It was made as an ECO on the
@@ -185,7 +217,7 @@ these points:
 - Software that tells the revisions apart reads ``ID``.
 
 Respin (release 1.2)
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The respin is revision 2's RTL in a fresh layout of the top, with the same
 lanes. For the chip it differs from release 1.1 only in these points:
@@ -204,7 +236,7 @@ The span inputs' minimum input delay of 0 is padded inside the block by up to
 about 35 ps at FF, and the chip must still meet it as stated above.
 
 Revision 3 (release 1.3)
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Revision 3 adds ``STATUS[26:24]`` ``first_overflow_lane`` and reads ``ID`` as
 0x48535203 (interface, Registers). It was made on release 1.2's final
@@ -272,10 +304,11 @@ specification (Layers and power).
 Hand-off views
 --------------
 
-``make views`` builds the views of both levels from the final database of
-each, which is the routed database after leakage recovery and fillers. They
-are gathered in ``build/hsr_lane/views/`` and ``build/hsr/views/``, each file
-named after its level, and each build is recorded in runs/. The lane's views
+``make views-hsr_lane`` and ``make views-hsr_rev3`` build the views of both
+levels from the final database of each, which is the routed database after
+leakage recovery and fillers. They are gathered in ``build/hsr_lane/views/``
+and ``build/hsr_rev3/views/``, each file named after its module, and each
+build is recorded in runs/. The lane's views
 are used to build the top, and the top's views are what the chip integrates.
 Every view is written in a session of its own, so a timing model sees one
 corner only.

@@ -44,7 +44,7 @@ Span input (``spn_``)
 
 A beat carries up to four spans. It transfers on a rising edge of ``clk`` at
 which ``spn_valid`` and ``spn_ready`` are both high. ``spn_valid`` may not wait
-for ``spn_ready``.
+for ``spn_ready``. An offered beat may be withdrawn before it transfers.
 
 .. list-table::
    :header-rows: 1
@@ -149,10 +149,15 @@ sample is 0 when none did.
 Configuration port (``s_axi_``)
 -------------------------------
 
-AXI4-Lite slave on ``aclk``, 12-bit byte addresses and 32-bit data. Every
-response is OKAY. ``awprot`` and ``arprot`` are ignored. A write takes effect
-when its address and data have both been accepted; ``wstrb`` selects the bytes
-written. One write and one read may be in progress at once.
+AXI4-Lite slave on ``aclk``, 12-bit byte addresses and 32-bit data. Address
+bits 1:0 are ignored, so a read of 0x05 returns ``CTRL`` and a write to 0x09
+writes ``CLEAR_DEPTH``. Every response is OKAY. ``awprot`` and ``arprot`` are
+ignored. A write takes effect when its address and data have both been
+accepted; ``wstrb`` selects the bytes written. One write and one read may be in
+progress at once. A second write is accepted only after the response of the
+first has been taken, and a second read only after the data of the first. Until
+then the slave holds ``s_axi_awready`` and ``s_axi_wready``, or
+``s_axi_arready``, low.
 
 .. list-table::
    :header-rows: 1
@@ -273,9 +278,10 @@ same in all three.
      - 0
      - extra passes, over all lanes
 
-Unlisted bits read 0 and ignore writes. Unmapped addresses answer OKAY and read
-0. ``in_flight`` counts tiles whose first beat has been accepted and whose last
-result beat has not left; ``idle`` is 1 exactly when ``in_flight`` is 0.
+Unlisted bits read 0 and ignore writes. Addresses from 0x20 up are unmapped.
+They answer OKAY and read 0. ``in_flight`` counts tiles whose first beat has
+been accepted and whose last result beat has not left; ``idle`` is 1 exactly
+when ``in_flight`` is 0.
 ``overflow`` is set when a span is dropped. In revision 2, bit 16 + n of
 ``STATUS`` (``lane_overflow[n]``) is set by the same drop when the span was
 bound for lane n's bank, that is for a row r with r mod 8 = n. Software reads it
@@ -284,10 +290,17 @@ writing 1 to it. In revision 1 these bits read 0. In revision 3, bits 26:24
 (``first_overflow_lane``) hold the lane n of the first span dropped while
 ``overflow`` was clear, which is the lane whose row list was too short first.
 When spans bound for several lanes drop in that cycle, the lowest n is kept.
+Each bank's writer reaches its spans in its own time, up to seven beats behind
+another's, so of two drops in different lanes whose beats lie fewer than eight
+apart in the stream (counting beats that carry a span or close a tile) either
+may be the one recorded.
 The field holds while ``overflow`` stays set, reads 0 while ``overflow`` reads
 0, and is cleared with ``overflow`` by its write of 1, so the next drop starts
 a new record. In revisions 1 and 2 these bits read 0. ``core_reset`` is set while
 the ``clk`` domain is in reset, so software can see that ``rst_n`` has acted.
+``aresetn`` holds it at 0, so after a reset of both domains it reads 1 if
+``rst_n`` rose six or more ``clk`` cycles after ``aresetn``, 0 if four or fewer
+or before it, and either at five.
 The counters wrap at 2^32. The counters, ``in_flight``, ``idle``, ``overflow``
 ``lane_overflow`` and ``first_overflow_lane`` live on ``clk`` and clear while
 ``rst_n`` is low. ``ID``, ``CTRL``,
@@ -344,9 +357,11 @@ to reset the rasterizer's output stage and dispatch's input stage too;
 
 ``aresetn`` alone returns ``CTRL`` and ``CLEAR_DEPTH`` to their reset values,
 and leaves ``overflow``, ``lane_overflow`` and ``first_overflow_lane`` as they
-are.
-Tiles in flight are completed with the clear depth they sampled, and because
-``enable`` is 0 again no new tile is accepted until software sets it.
+are. Tiles in flight are completed with the clear depth they sampled. A tile
+whose first beat is accepted at one of the first seven ``clk`` edges after
+``aresetn`` falls may still start, and takes the old or the reset value of
+``enable`` and of ``CLEAR_DEPTH``, each on its own. After that no new tile is
+accepted until software sets ``enable`` again.
 
 Scan and test
 -------------
@@ -474,21 +489,26 @@ that each port path is one wire across the lane's edge.
    * - ``idle``
      - 1
      - out
-     - no tile held and no word waiting
+     - a register, 0 from the third edge after a hand-off until the tile's
+       last word transfers, and 1 from the second edge after that when no
+       other tile is held
 
 Both lane handshakes (``tile_`` and ``word_``) transfer at a rising edge where
 valid and ready are both high. Valid and its data stay unchanged until the
 transfer; ready may be high without valid. Each side drives its signal from a
 register.
 
-Because each side registers the other's signal before using it, the side that
-drives valid sees a transfer one cycle late. After a transfer at edge T, the
-old word or tile is still on the port, with valid high, until just after edge
-T + 1. The driver of ready must therefore hold ready low at edge T + 1, and a
-valid that it saw in the cycle after a transfer counts for nothing. The top's
-collector never grants one lane at two edges in a row and counts only real
-transfers. The lane raises ``tile_ready`` for one cycle at a time, and the top
-raises ``tile_valid`` again at the earliest two edges after a transfer.
+The lane registers the top's signal before using it, so it sees a transfer one
+cycle late. On the word handshake the lane drives valid, and after a transfer
+at edge T the old word is still on the port, with ``word_valid`` high, until
+just after edge T + 1. The top must therefore hold ``word_ready`` low at edge
+T + 1, and a ``word_valid`` that it saw in the cycle after a transfer counts
+for nothing. The top's collector never grants one lane at two edges in a row
+and counts only real transfers. On the tile handshake the top's bank writer
+sees ``tile_ready`` directly and drops ``tile_valid`` just after the transfer
+edge. The lane raises ``tile_ready`` for one cycle at a time. After a tile
+transfer at edge T, ``tile_valid`` is low at edges T + 1 and T + 2, so the next
+tile is seen at edge T + 3 at the earliest.
 
 A block is four consecutive slots of a bank half. Blocks are handed out in
 order 0, 1, 2 and so on, and the n-th span (from 0) of local row r goes to slot

@@ -268,8 +268,10 @@ port.
 Reader
    For each row and pass the reader walks the row's blocks through the block
    table and issues one bank read per cycle. Read data arrives in the next
-   cycle. After the last read of the tile's last pass it pulses
-   ``half_read_done`` with the half.
+   cycle. A job starts once the sorter's list is free, or up to four cycles
+   earlier when it is long enough to read ahead (Pass cost). After the last
+   read of the tile's last pass the reader pulses ``half_read_done`` with the
+   half.
 
 Pre-stage
    Each span read is registered and turned into its sample mask, its base and
@@ -320,7 +322,8 @@ Result register
    the time the next row ends, that row waits in the slices.
 
 The lane also pulses ``extra_pass`` once for every pass after the first of a
-row, and drives ``idle`` when it holds no tile and no word is waiting.
+row, and drives ``idle``, whose edges are given in the interface (Lane
+ports).
 
 Collector
 ~~~~~~~~~
@@ -408,10 +411,10 @@ All other registers and every clock-gate enable are reset from a logic reset,
 which is the synchronizer's output passed through two further flip-flops of the
 same clock. The logic reset therefore asserts and releases on clock edges and
 is timed like any other path. The core's logic reset is registered once more
-on its way to each lane. The handshake outputs stay forced low until the
-logic reset has released as well, so no port takes a transfer while the logic
-behind it is still in reset. In ``test_mode`` both synchronizers are bypassed,
-so the scan controls the resets.
+on its way to each lane, and the lane registers it again before use. The
+handshake outputs stay forced low until the logic reset has released as well,
+so no port takes a transfer while the logic behind it is still in reset. In
+``test_mode`` both synchronizers are bypassed, so the scan controls the resets.
 
 The minimum lengths and what each reset alone does are under Resets below.
 
@@ -541,6 +544,27 @@ stay at 11 cycles or less, so a pass of ``n`` spans costs at most ``n + 11``
 cycles. A pass whose list takes longer to fill than the pass before it takes to
 sweep (a row of 30 spans after a row of 2, say) waits for the difference.
 
+The requirement holds each lane to a tile per 128 cycles, not only the
+average. At ``LIST_DEPTH`` 13 a row of 14 to 16 spans is cut into a pass of 13
+and one of 1 to 3. The short pass's list is complete while the long pass
+sweeps, so the reader would start the next row's job only when the sweep takes
+that list, and the job's list would need 18 cycles while the short pass sweeps
+in 2 to 4. The reader therefore reads ahead. While the sorter holds a complete
+list and the sweep has four spans or fewer left of a pass whose clear token
+has left, the sweep emits one span a cycle and takes the list within four
+cycles. A job of more than four spans then starts reading at once and starts
+in the sorter at the take. Its first span reaches the list six cycles after
+the job starts reading, two cycles after the latest take, and its reads
+outlast the take, so its row and pass are still on the reader's outputs then.
+The look-ahead can therefore be five cycles at most. With six, a take could
+fall in the cycle of the job's first insert, and the load, which clears the
+list, would lose that span.
+
+A lane alone, with each word taken as soon as the handshake allows, takes 72
+cycles a tile for four rows of 13 spans and 116 for four rows of 14, 15 or 16.
+Of 5,496 tiles of 56 to 64 spans in four rows, the slowest took 117 cycles (rows of 4, 28, 16 and 16 spans)
+(run r27).
+
 At ``LIST_DEPTH`` 16, a lane whose four rows each hold 16 spans needs
 4 x (16 + 11) = 108 cycles for a tile. This leaves 20 of the 128 cycles for
 waits at the collector, where up to eight lanes may offer a word in the same
@@ -576,7 +600,10 @@ lane sees the hand-off.
      - ``n + 5``, or 1 for an empty job
      - read, bank, the key stage's three
    * - job to the reader's next job
-     - at least ``n + 2``, and not before the sweep has taken the list
+     - at least ``n + 2``, and once the sweep has taken the list, or, for a
+       next job of more than four spans, once the list is complete and the
+       pass being swept has left its clear token behind and has four spans or
+       fewer left
      - 
    * - span sent to the end of its pass, when its early-end test passes
      - 4
@@ -681,16 +708,22 @@ With a single buffer, collection would wait for the readout.
 Workload figure
 ~~~~~~~~~~~~~~~
 
-The testbench's workload run measures the throughput. It sends at least 16
-tiles of random rows that average eight spans, at two spans per cycle on
-average, including tiles in which one lane gets four rows of 16 spans, and holds
-``res_ready`` high. It prints ``FIGURE tile_cycles N``, where ``N`` is the
-number of cycles from the last result beat of the first tile to the last result
-beat of the last tile, divided by the number of tiles after the first. The
-specification's limit is ``N`` of 128 or less. At ``LIST_DEPTH`` 13 the run
-measures 128.0 for the random workload, 128.0 with the input limited to two
-spans per cycle, and 128.0 in the drift run's tiles with one or four heavy
-lanes (run r03).
+The testbench's workload run measures the throughput. It sends 24 tiles of
+random rows of 0 to 16 spans at four spans a beat, as fast as ``spn_ready``
+allows, every third from the third with one lane of four rows of 16 spans and
+the other rows averaging seven, and then 16 tiles of exactly 256 spans (rows of
+0 to 16) at two spans a beat and a beat a cycle, with ``res_ready`` held high.
+``N`` is computed over each part, as the number of cycles from the last result
+beat of the part's first tile to the last result beat of its last tile, divided
+by the number of tiles after the first. The run prints it as
+``FIGURE tile_cycles N`` for the first part and
+``FIGURE tile_cycles_two_spans N`` for the second. The specification's limit
+is ``N`` of 128 or less in each. The drift run computes ``N`` in the same way
+over 12 tiles sent from an idle block, in which lanes 0 to 3 each hold four
+rows of 16 spans and the other lanes none (``FIGURE tile_cycles_four_heavy``),
+and over 12 tiles in which one lane holds four rows of 16 and every other row
+0 to 2 spans (``FIGURE tile_cycles_one_heavy``). At ``LIST_DEPTH`` 13 all four
+figures are 128.0 (run r27).
 
 
 Memories
@@ -733,9 +766,11 @@ Timing of typical-only views
 The macros' Liberty views have a single typical corner, with 218 ps from clock to
 read data, and 50 ps of setup and of hold on every input. The kit's own cells
 are about 1.45 times slower at SS than at TT and about 0.7 times as slow at FF.
-The constraints therefore scale the memories' arcs by these factors, and add a
-10% derate on top, against 5% for the cells. This gives the following
-estimates.
+The constraints therefore scale the memories' delay arcs by these factors, on
+the side that each makes worse, and add a 10% derate on top, against 5% for the
+cells. Setup and hold checks are scaled by the larger of 1 and the factor, and
+by the same 10%, so a check is not shortened at FF. This gives the
+following estimates.
 
 .. list-table::
    :header-rows: 1
@@ -755,7 +790,7 @@ estimates.
    * - input hold
      - 50 ps
      - 
-     - 38 ps (x 0.70 x 1.10, late)
+     - 55 ps (x 1.00 x 1.10, late)
 
 A memory's outputs go straight into registers, which leaves an estimated
 943 - 28 - 348 = 567 ps at SS for the wire and the register's setup. A path into
@@ -831,18 +866,21 @@ release alike.
    * - registered copy on the way to each lane
      - 1
      - 
+   * - the lane's own reset register
+     - 1
+     - 
    * - longest state: a gated register, one edge for the reset to open its
        gate and one for the register to take its value
      - 2
      - 2
    * - total
-     - 7
+     - 8
      - 6
    * - required length (interface)
      - 16
      - 16
    * - margin
-     - 9
+     - 8
      - 10
 
 Every other register with a reset takes its value on the first edge at which
@@ -874,8 +912,10 @@ rasterizer and dispatch must restart at a tile boundary, as the interface
 
 ``aresetn`` resets the ``aclk`` domain: the AXI4-Lite slave with any transfer
 in progress, ``CTRL``, ``CLEAR_DEPTH`` and ``core_reset``. The core goes on.
-Tiles already started complete with the clear depth that they sampled, and
-since ``enable`` is 0 again, no new tile is accepted until software sets it.
+Tiles already started complete with the clear depth that they sampled. A
+tile may still start in the first few ``clk`` edges after the fall of
+``aresetn``, as the interface gives (Resets alone), and after them no new tile
+is accepted until software sets ``enable``.
 
 The testbench's resets run applies each reset at exactly its minimum length,
 alone and together, from a random state and in every cycle of a transfer, and
@@ -1145,7 +1185,8 @@ every cell that timing allows to RVT, which takes the mix well past the floor.
 Setup at SS, hold at FF and every slew, capacitance and fanout limit must still
 hold on the recovered database. Typical-corner leakage is recorded per level
 before and after recovery, each figure from the same database as the Vt mix
-beside it (``make recovery-figures``). The memories' leakage comes from their
+beside it (``make recovery-figures-hsr_lane`` and
+``make recovery-figures-hsr_rev3``). The memories' leakage comes from their
 typical-only views and is reported apart from the cells', since the recovery
 does not change it.
 
@@ -1317,16 +1358,18 @@ change to the RTL needs a reason from a report, a review or a failing test, and
 the coverage of every bench run together (90% of lines and of branches at each
 level) is checked on every landing.
 
-Respin of the top (release 1.2)
--------------------------------
+Respin of the top
+-----------------
 
-Release 1.2 lays out revision 2's RTL afresh as the level ``hsr_respin``, with
-the lane of release 1.0, the same outline, pins, budgets and modes, and the
-same stages as the top. Its pins are copied from release 1.1's final DEF
+Revision 3's RTL is laid out afresh as the level ``hsr_rev3``, with the
+lane's views, the same outline, pins, budgets and modes, and the same stages
+as revision 1's top. Its pins are copied from revision 1's placed top
 (``flow/pins_from.tcl``), because the pin placer follows the netlist, which
-revision 2 changed. It changes two things, each in settings and scripts of
-its own (``flow/hsr_respin.tcl``, ``flow/scenes.tcl``, ``flow/spares.tcl``),
-so the layouts of releases 1.0 and 1.1 rebuild as they were.
+revisions 2 and 3 changed. These respin stages change two things against
+revision 1's, each in settings and scripts of their own
+(``flow/hsr_respin.tcl``, ``flow/scenes.tcl``, ``flow/spares.tcl``), so the
+layout of revision 1's top rebuilds as it was. Releases 1.1 to 1.3 were
+earlier uses of the same stages and changes (runs r16 to r26).
 
 Hold repair as sign-off reads it
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1372,8 +1415,10 @@ reset and set pins as data, with a minimum input delay of 0. The functional
 constraints that the repairs read hold no such check, and release 1.0 met it
 by its placement. After the clock tree the respin pads each of these four
 pins with the kit's hold buffers until its removal slack in shift mode keeps
-15 ps at SS and FF (``flow/reset_removal.tcl``), one cell each at the core
-reset's two pins.
+15 ps at SS and FF (``flow/reset_removal.tcl``), and the ECO stage reads and
+pads them again on the routed wires (``flow/removal_eco.tcl``), since the
+routes and the repairs after the clock tree move their arrivals by 20 ps and
+more (run r27).
 
 Padding is also cheaper. The kit's hold buffers ``HB1xp67`` to ``HB4xp67``
 fall under the platform's ban on fractional drives (``*xp*``), which the
@@ -1387,7 +1432,7 @@ sign-off fails), so global route puts a ``BUFx2`` back at every port that
 then meets anything but a plain buffer, inverter or register, hold buffers
 included (320 on run r22).
 
-The respin places 2,108 hold buffers against release 1.1's 8,383 (run r22).
+The respin of run r22 placed 2,108 hold buffers against release 1.1's 8,383.
 Every group of them but two cells in the collector pads ends that miss hold
 at FF without it (``make hold-groups``). The span inputs are the
 largest group of ends on ports. Their minimum input delay is 0 from the
@@ -1409,10 +1454,10 @@ thinnest hold end at sign-off keeps only +1.1 ps (run r22).
 Spare cells
 ~~~~~~~~~~~
 
-Releases 1.0 and 1.1 have no spare cells, so a change to them needs new base
-layers. The respin's base carries 26 groups of spare cells, one for every 1%
-share of the top's 26,060 synthesized cells in groups of ten, 286 cells in
-all with their ties. Each group holds the kinds that a metal-only change
+Revision 1's layout has no spare cells, so a change to it needs new base
+layers. The respin's base carries one group of spare cells for every 1%
+share of the top's synthesized cells, in groups of ten (26 groups, 286 cells
+with their ties, for the 26,060 cells of run r20). Each group holds the kinds that a metal-only change
 needs.
 
 .. list-table::
@@ -1476,32 +1521,28 @@ top's power at default activity. The spares count in the Vt mix, the drop and
 the leakage like any cell, and every cell table gives them apart from the
 function's cells.
 
-Revision 3 (release 1.3, in progress)
--------------------------------------
+Revision 3
+----------
 
 Revision 3 adds ``STATUS[26:24]`` ``first_overflow_lane``: the lane n (row
 mod 8) of the first span dropped while ``overflow`` was clear, the lowest n
 when several lanes drop in one cycle, held while ``overflow`` stays set,
 read as 0 while ``overflow`` is 0, and cleared with ``overflow`` at core
 reset. ``ID`` reads 0x48535203. The meeting of a drop with the write that
-clears ``overflow`` is given in doc/interface.rst (STATUS, and the requests
-that meet). Ports, every other register bit, port timing, modes, scan ports
+clears ``overflow`` is given in the interface (Registers, and Requests that
+meet). Ports, every other register bit, port timing, modes, scan ports
 and the lane are those of revision 2.
 
-The change is made on release 1.2's final database by rewiring spare cells
-alone (level ``hsr_rev3``; ``eco/rev3.mk`` and runs/r24_rev3_eco.rst, which
-gives the mapping, the layers changed and what is still open). The field is
-held by three spare flip-flops, each in its place on its chain; its logic
-uses spare gates of the kinds listed under Spare cells, with a spare
-``BUFx4`` wherever a weak driver would otherwise take more wire than its
-slew allows.
+Revision 3 is laid out with the respin's stages (Respin of the top), so its
+logic is placed and synthesized like any other, and its base carries the
+spare groups for a later change in metal alone.
 
 Finding against the spare mix. The groups stand where the synthesized cells
 are dense, which is the crossbar and the banks. The register block, whose
-status and read logic lies within about 30 x 10 um, has two groups within
-20 um of it, which gave 12 of revision 3's gates; the other 33 spare cells
-that it uses, its three flip-flops among them, came from groups 40 to 80 um
-away (run r24), and weak drivers over that distance set the
-placement of the change by slew rather than by wire. A later respin should
-place some groups by function, beside the register block and the ports'
-registers, and not by share of cells alone.
+status and read logic lies within about 30 x 10 um, had two groups within
+20 um of it when revision 3 was made as a change on those spares, which gave
+12 of its gates; the other 33 spare cells that it used, its three flip-flops
+among them, came from groups 40 to 80 um away (run r24), and weak drivers
+over that distance set the placement of the change by slew rather than by
+wire. The groups should be placed by function as well, beside the register
+block and the ports' registers, and not by share of cells alone.
