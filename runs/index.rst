@@ -420,11 +420,35 @@ estimated from placement and ideal clocks.
      - 0
      - 5,597 (own cells)
      - 35,690
+   * - r27_read_ahead
+     - hsr_lane
+     - ``make signoff`` of ``e7cbdc9`` with the lane's read-ahead: SIGNOFF
+       PASS, 27 checks; own checks pass
+     - +15.7
+     - 0
+     - +11.5
+     - 1 track over the adjusted capacity on 1 edge, free tracks left
+     - 0
+     - 4,740 (placed)
+     - 30,595 (26,121)
+   * - r27_read_ahead
+     - hsr_rev3
+     - the same run: revision 3 in a fresh layout with the respin's stages
+       (release 1.3.1), SIGNOFF PASS, 30 checks; own checks pass but the
+       bound on hold buffers (2,327 of at most 2,320)
+     - +16.4
+     - 0
+     - +3.1
+     - 10 tracks over the adjusted capacity on 10 edges, all with free
+       tracks
+     - 0
+     - 5,599 (own cells)
+     - 36,530
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst,
 r03_input_ring.rst, r04_first_routing.rst, r05_top_spine.rst,
 r06_top_timing.rst, r08_top_signoff.rst, r11_mutants.rst (bench and
 mutants checks only, so it has no row above), r12_top_cells_and_clocks.rst,
 r13_spine_mesh.rst, r14_leakage_recovery.rst, r15_signoff.rst, r16_rev2_eco.rst, r17_signoff.rst, r18_respin.rst, r19_signoff.rst,
-r20_respin_scenes.rst, r21_respin_signoff.rst, r22_respin_hold.rst, r23_signoff.rst, r24_rev3_eco.rst, r25_signoff.rst and r26_signoff.rst. The figures that the sign-off
+r20_respin_scenes.rst, r21_respin_signoff.rst, r22_respin_hold.rst, r23_signoff.rst, r24_rev3_eco.rst, r25_signoff.rst, r26_signoff.rst and r27_read_ahead.rst. The figures that the sign-off
 command records are in signoff.csv.

@@ -21,18 +21,18 @@ hsr_lane,bench_tile_cycles,128
 hsr_lane,bench_tile_cycles_four_heavy,128
 hsr_lane,bench_tile_cycles_one_heavy,128
 hsr_lane,bench_tile_cycles_two_spans,128
-hsr_lane,cell_area_um2,4745.27
+hsr_lane,cell_area_um2,4739.94
 hsr_lane,core_area_um2,7233.55
 hsr_lane,die_area_um2,7576.93
 hsr_lane,excepted_endpoints,0
 hsr_lane,exceptions,4
-hsr_lane,hold_slack_ns,0.014312
+hsr_lane,hold_slack_ns,0.011467
 hsr_lane,period_ns,0.943
-hsr_lane,power_mw,5.4634
-hsr_lane,setup_slack_ns,0.015336
-hsr_lane,synth_cells,26775
-hsr_lane,timed_endpoints,25352
-hsr_lane,wire_length_um,133410
+hsr_lane,power_mw,5.51464
+hsr_lane,setup_slack_ns,0.015722
+hsr_lane,synth_cells,26121
+hsr_lane,timed_endpoints,25356
+hsr_lane,wire_length_um,132701
 hsr_respin,bench_tile_cycles,128
 hsr_respin,bench_tile_cycles_four_heavy,128
 hsr_respin,bench_tile_cycles_one_heavy,128
@@ -73,17 +73,17 @@ hsr_rev3,bench_tile_cycles,128
 hsr_rev3,bench_tile_cycles_four_heavy,128
 hsr_rev3,bench_tile_cycles_one_heavy,128
 hsr_rev3,bench_tile_cycles_two_spans,128
-hsr_rev3,cell_area_um2,5596.87
+hsr_rev3,cell_area_um2,5598.63
 hsr_rev3,core_area_um2,115617
 hsr_rev3,die_area_um2,118394
 hsr_rev3,excepted_endpoints,442
 hsr_rev3,exceptions,10
-hsr_rev3,hold_slack_ns,0.001087
+hsr_rev3,hold_slack_ns,0.003138
 hsr_rev3,max_delays_ns,2.829
 hsr_rev3,multicycles,3
 hsr_rev3,period_ns,0.943
-hsr_rev3,power_mw,125.057
-hsr_rev3,setup_slack_ns,0.020732
+hsr_rev3,power_mw,125.413
+hsr_rev3,setup_slack_ns,0.016437
 hsr_rev3,synth_cells,26071
-hsr_rev3,timed_endpoints,32004
-hsr_rev3,wire_length_um,906777
+hsr_rev3,timed_endpoints,32010
+hsr_rev3,wire_length_um,917682
