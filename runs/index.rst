@@ -423,7 +423,7 @@ estimated from placement and ideal clocks.
    * - r27_read_ahead
      - hsr_lane
      - ``make signoff`` of ``e7cbdc9`` with the lane's read-ahead: SIGNOFF
-       PASS, 27 checks; own checks pass
+       PASS, 27 checks; own checks pass; ``--release`` PASS, 28 checks
      - +15.7
      - 0
      - +11.5
@@ -434,8 +434,9 @@ estimated from placement and ideal clocks.
    * - r27_read_ahead
      - hsr_rev3
      - the same run: revision 3 in a fresh layout with the respin's stages
-       (release 1.3.1), SIGNOFF PASS, 30 checks; own checks pass but the
-       bound on hold buffers (2,327 of at most 2,320)
+       (release 1.3.1), SIGNOFF PASS, 30 checks; ``--release`` PASS, 31
+       checks; own checks pass but the bound on hold buffers (2,327 of at
+       most 2,320)
      - +16.4
      - 0
      - +3.1

@@ -252,7 +252,14 @@ without it) pads ends that miss hold at FF without it. Against run r22's
 172 to 325, while the beat ring's fell from 447 to 123. The bound is kept
 and the miss is listed in ``signoff/pending``.
 
-@@RELEASE@@
+Beside the own checks, on the same build, ``signoff run ... --release``
+passed on both levels, each with ``record`` compared against the rows that
+the make's runs had just written::
+
+    SIGNOFF PASS hsr_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hsr_rev3: 31 passed; not applicable: antenna, rebuilt, faults
+
+The release run of revision 3 took 67 minutes and the lane's 30.
 
 CI (``.ci/run``) on a clean clone of ``e7cbdc9`` passed in 27 minutes; on
 ``79f1684`` it had failed at the lane's floorplan check, as above.

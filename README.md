@@ -28,8 +28,8 @@ count 2,327 hold buffers against the project's bound of 2,320 (run r22's
 2,108 with a tenth in hand), so the make exits 2 after 68 minutes (run r27,
 [runs/r27_read_ahead.rst](runs/r27_read_ahead.rst); excerpt in
 `runs/excerpts/signoff_r27.txt`). That miss stands in `signoff/pending`.
-`signoff run ... --release` passed on the lane (@@LANE_RELEASE@@ checks) and
-@@TOP_RELEASE@@ on revision 3 on that build. CI (`.ci/run`) passed on a clean
+`signoff run ... --release` passed on the lane (28 checks, `record` among them) and
+on revision 3 (31 checks) on that build. CI (`.ci/run`) passed on a clean
 clone of that commit in 27 minutes. Runs are recorded in
 [runs/](runs/index.rst).
 
@@ -60,43 +60,43 @@ clone of that commit in 27 minutes. Runs are recorded in
 
 Left open in release 1.3.1: the bound on hold buffers is missed by seven
 cells, as above; every group of them pads ends that miss hold at FF without
-it, but for one cell in `u_config` (`make hold-groups`), and run r22's
-count, which set the bound, came from revision 2's layout with the earlier
-lane. Hold at FF keeps +3.1 ps at sign-off, at a memory input whose figure
-is an estimate. Across rows, a short row between two long passes still leaves the
+it, but for one cell in `u_config` (`make hold-groups`), and run r22's count,
+which set the bound, came from revision 2's layout with the earlier lane. Hold
+at FF keeps +3.1 ps at sign-off, at a memory input whose figure is an
+estimate. Across rows, a short row between two long passes still leaves the
 sweep idle for most of the longer list's fill, since the read-ahead wins four
 cycles at most (rows of 13, 1 and 13 spans, say); the slowest shape that the
 sweep found takes 117 cycles, and shapes with other row lengths were not run.
 The reference model's lane schedule, which the latency run checks, has no
 read-ahead, so its figure would be up to four cycles late for a tile in which
-a job of more than four spans waits behind a complete list; the latency
-run's tiles hold none, and the specification gives the rule (Latency). The
+a job of more than four spans waits behind a complete list; the latency run's
+tiles hold none, and the specification gives the rule (Latency). The
 look-ahead's bound of five cycles is stated in the specification and not
 checked when the RTL is elaborated. Of the lane's mutants, the benches miss
-three of 30 (a slice's candidate reset held off, bit 3 of the reader's
-next block held at 1 in one branch of its search, a broadcast clock gate's
-reset term inverted) and two of 20 control mutants (`idle` with the key
-stage's busy held at 0, a broadcast clock gate held open); of the top's,
-four of 30 (clock gates held open in a lane's key stage, a sorter entry and a slice, which costs only power, and a result bit that is always 0 held at 0) and two of 20 control mutants (the span input's gate held open in reset, and a lane's end-of-row half latched at every pass stop, which holds the same value). The spare groups stand by
-share of cells, not by function, a finding against the spare mix
-(doc/specification.rst, Revision 3). Crosstalk and noise are analysed by no
+three of 30 (a slice's candidate reset held off, bit 3 of the reader's next
+block held at 1 in one branch of its search, a broadcast clock gate's reset
+term inverted) and two of 20 control mutants (`idle` with the key stage's busy
+held at 0, a broadcast clock gate held open); of the top's, four of 30 (clock
+gates held open in a lane's key stage, a sorter entry and a slice, which costs
+only power, and a result bit that is always 0 held at 0) and two of 20 control
+mutants (the span input's gate held open in reset, and a lane's end-of-row
+half latched at every pass stop, which holds the same value). The spare groups
+stand by share of cells, not by function, a finding against the spare mix
+(specification, Revision 3). Crosstalk and noise are analysed by no
 check of the project or of the sign-off command, and memory paths, power and
 drop rest on the macros' typical-only views, scaled per corner, and are
-estimates. The lane's views come from the router's extraction; the top's
-from OpenROAD's.
+estimates. The lane's views come from the router's extraction; the top's from
+OpenROAD's.
 
 ## Earlier releases
 
-Releases 1.0 to 1.3 hold the lane without read-ahead. Its reader started a
-job only when the sweep took the list before it, so a lane with four rows of
-14 to 16 spans took about 132 cycles a tile, and four such lanes from an
-idle block left a tile every 131.8 cycles. They were signed off last in run
-r26 on commit `b141298`, and `make signoff` at commit `91e9225` builds and
-judges them: release 1.0 (`hsr`, revision 1), 1.1 (`hsr_rev2`, revision 2 as
-an ECO on 1.0), 1.2 (`hsr_respin`, revision 2 in a fresh layout with spare
-cells) and 1.3 (`hsr_rev3`, revision 3 as a metal-only change on 1.2). Their
-figures and what they left open are in [runs/](runs/index.rst), runs r15 to
-r26.
+Releases 1.0 to 1.3 hold the lane without read-ahead, whose rate the run
+record r27 gives. They were signed off last in run r26 on commit `b141298`,
+and `make signoff` at commit `91e9225` builds and judges them: release 1.0
+(`hsr`, revision 1), 1.1 (`hsr_rev2`, revision 2 as an ECO on 1.0), 1.2
+(`hsr_respin`, revision 2 in a fresh layout with spare cells) and 1.3
+(`hsr_rev3`, revision 3 as a metal-only change on 1.2). Their figures and what
+they left open are in [runs/](runs/index.rst), runs r15 to r26.
 
 The scripts of the ECO and of the metal-only change stay in the tree and run
 at `91e9225`; the build and CI here do not run them: `flow/functional_eco.tcl`,
