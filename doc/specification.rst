@@ -601,9 +601,9 @@ lane sees the hand-off.
      - read, bank, the key stage's three
    * - job to the reader's next job
      - at least ``n + 2``, and once the sweep has taken the list, or, for a
-       next job of more than four spans, once the list is complete and the
-       pass being swept has left its clear token behind and has four spans or
-       fewer left
+       next job of more than four spans, from the cycle after the list is
+       complete, once the pass being swept has left its clear token behind and
+       has four spans or fewer left
      - 
    * - span sent to the end of its pass, when its early-end test passes
      - 4
